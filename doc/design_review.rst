@@ -1,0 +1,185 @@
+=========================
+Tatting-FCE Design Review
+=========================
+
+The plan of Tatting-FCE was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. Each finding
+below comes with a case that fails on the plan as it stood. R1 to R12 were
+found on the first plan and R13 to R17 on the plan after those fixes. R18 and
+R19 are gaps in the plan that came to light while the protocol models were
+written. The fixes are part of the Tatting-FCE Specification and the
+Tatting-FCE Interface. The last column names the bench run, model or flow run
+that covers the case.
+
+With every fix in place the protocol models (Tatting-FCE Specification,
+section Protocol models) find no error. Each of them fails, as it must, when
+the fix of R1, R2, R3, R4 or R16 is taken out, and those counterexamples are
+kept as directed cases of the hazards and aging runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A beat whose groups share a bank is found in stage 4, but ready falls
+       one cycle later, so the beat accepted in between is lost or
+       overwritten.
+     - serious
+     - Stage 3 computes the largest bank load, stages 1 to 3 hold, and
+       ``desc_ready`` is registered with a one-beat skid register.
+     - issue message model (no loss, no duplicate, order), and
+       ``+test=workload`` and ``+test=hazards`` with back-to-back
+       conflicting beats
+   * - R2
+     - Flows X and Y share a bank and index in one beat and Y is resident.
+       Y's replay reads the old Y from the SRAM and hits, a forward on the
+       index alone adds Y's bytes to X's entry, and both records are wrong.
+     - serious
+     - Stage 6 compares index and signature with every update in flight,
+       and the youngest index match replaces the SRAM entry whole.
+     - bank pipeline model, and ``+test=hazards`` with two flows on one
+       index in one beat and in consecutive beats
+   * - R3
+     - Flow A in beats N and N + 3 on one entry. A(N)'s write lands on the
+       edge where A(N+3)'s read is latched, the SRAM defines no result, and
+       A(N) is no longer counted in flight, so A loses bytes and is cut twice.
+     - serious
+     - The write that lands on the read's edge is a forwarding source.
+     - bank pipeline model with a read-during-write that returns either value,
+       and ``+test=hazards`` at gaps of 1 to 4 beats
+   * - R4
+     - A cut entry idle for four epochs has an age equal to the epoch again,
+       so it looks live, keeps the new flow at 0 bytes and sends no expired
+       record.
+     - serious
+     - An age scrub in every bank each epoch, with a forced slot every 256
+       cycles, and an epoch of at least 2^17 cycles.
+     - bank pipeline model (scrub as a source of updates), and ``+test=aging``
+       with flows idle for 2 to 6 epochs under forced epoch advances
+   * - R5
+     - With one group per bank per cycle, a beat of four random flows takes
+       1.65 cycles with 8 banks (2.43 descriptors a cycle, not 2.5) and 1.82
+       with 6 banks (2.19, below line rate).
+     - serious
+     - Banks limited to 7 to 10. 2.43 is the expected figure for 8 banks and
+       line rate (2.25) the goal.
+     - ``+test=workload`` (``FIGURE descriptors_per_cycle``) against the
+       sign-off goal
+   * - R6
+     - Partitions on the die edge leave no room for the 2,568 port buffers
+       that the descriptor and decision ports need.
+     - serious
+     - A strip of about 4 um between each row and the die edge.
+     - floorplan run and sign-off electrical checks at the top
+   * - R7
+     - A third of M6 kept as one band over the SRAM row leaves the SRAMs fed
+       from M5 alone, at 1.4% drop at the band centre, above the partition's
+       share.
+     - serious
+     - The reserved third is narrow bands at a fixed pitch, so M6 straps
+       cross the SRAMs.
+     - sign-off IR drop at the partition, and the routing-layer check of the
+       floorplan
+   * - R8
+     - At about 2 W/mm2 with each rail's bumps 71 um apart, a 1.6% share at
+       the top leaves no margin.
+     - serious
+     - Drop shared as 0.75% in a partition and 2.25% at the top at 1.25 times
+       peak, bumps alternating, each bump spread over several source points.
+     - sign-off IR drop at both levels, and the power script at 1.25 times
+       peak, scan shift included
+   * - R9
+     - Partition chains run to scan ports at the ends of the spine, about
+       11,300 um, which with the top's own chains is about 6% of the top's
+       wirelength against 4%.
+     - serious
+     - Partition test pins at the east corner of the spine edge, scan ports
+       by column at the channel mouths.
+     - scan wiring share in the floorplan check and after routing
+   * - R10
+     - ``rst_n`` holds the axi_clk divider, so a clk-domain reset stops the
+       AXI domain. A read that waits on the clk domain hangs, and a stale
+       response answers the first read after ``s_axi_aresetn``.
+     - serious
+     - The AXI slave holds its ready outputs low on a reset flag, ends
+       waiting accesses with SLVERR and drops responses with an old tag.
+       ``s_axi_aresetn`` outlasts ``rst_n`` at power-up.
+     - ``+test=resets`` (``rst_n``) and ``+test=domains``
+       (``s_axi_aresetn``, ``trst_n``), each reset alone in mid-traffic with
+       an access in the first cycle after it ends
+   * - R11
+     - Round-robin at each column gives partitions 3 and 7 a third of the
+       export each and partitions 0 and 4 one fifty-fourth.
+     - minor
+     - The chain input is weighted by the partitions behind it.
+     - ``+test=records`` with every queue full, export counts by partition
+   * - R12
+     - Replays hold the beats behind them, so most beats under random load
+       take 10 to 14 cycles.
+     - minor
+     - The latency limit applies to beats held by no replay.
+     - ``+test=workload`` (``FIGURE latency_cycles`` on beats held by no
+       replay)
+   * - R13
+     - During ``rst_n`` the divider stops at 0, so ``axi_phase`` marks every
+       clk edge as an axi_clk edge and the master counts transfers that never
+       take place.
+     - serious
+     - The divider is held at 1 during reset, so ``axi_phase`` stays 1.
+     - ``+test=resets`` (``axi_phase`` through and after each ``rst_n``)
+   * - R14
+     - A source that offers whatever it has waiting makes short beats, and at
+       2.25 arrivals a cycle the partition takes only 1.90.
+     - serious
+     - Interface rule: a source with four or more descriptors waiting offers
+       a full beat.
+     - ``+test=workload`` at 2.25 arrivals a cycle
+   * - R15
+     - A one-cycle ``rst_n`` pulse resets part of the clk domain but not
+       every stage of the reset pipelines, so an AXI access waiting on the
+       clk domain is neither answered nor ended with SLVERR and waits for
+       ever.
+     - serious
+     - ``rst_n`` is stretched to 16 cycles in the clock and reset unit.
+     - ``+test=resets`` with a one-cycle pulse during an access
+   * - R16
+     - A forced scrub slot takes a bank that issue had planned for a group,
+       but stage 4 does not count it, so stages 1 to 3 move on and a group is
+       lost or issued twice.
+     - serious
+     - The forced slot counts as one more stage 4 cycle of the beat it holds.
+     - issue message model, and ``+test=aging`` with a forced scrub slot
+       under load
+   * - R17
+     - A group whose descriptors have different classes has no defined
+       threshold for its cut decision.
+     - minor
+     - The cut compares with the threshold of the class of the group's last
+       descriptor. Keep lengths use each descriptor's own class.
+     - ``+test=hazards``, groups of mixed classes checked against the
+       reference model
+   * - R18
+     - The plan names as forwarding sources every update issued to the bank
+       after the group's read was latched. Read literally, this takes a
+       younger group issued after G as a source for G, and G's decision then
+       differs from the order of issue.
+     - minor
+     - The sources are the older updates whose write lands on or after the
+       edge that latched the group's read.
+     - bank pipeline model, and ``+test=hazards``
+   * - R19
+     - The plan does not say which epoch a group in flight uses. An entry
+       last updated in epoch a is looked up by a group issued in epoch a + 1,
+       and the epoch turns to a + 2 before the group reaches stage 7. With
+       the epoch of stage 7 the group misses and evicts its own flow as
+       expired, with the epoch of issue it hits.
+     - minor
+     - Every group and scrub step carries its issue epoch and uses it both to
+       judge expiry and as the age it writes.
+     - bank pipeline model (epoch changes with groups in flight), and
+       ``+test=aging``
