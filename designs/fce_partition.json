@@ -1,0 +1,88 @@
+{
+  "top": "fce_partition",
+  "files": [
+    "rtl/lib/fce_clock_gate.v",
+    "rtl/lib/fce_clock_mux.v",
+    "rtl/lib/fce_lockup.v",
+    "rtl/lib/fce_sync.v",
+    "rtl/part/fce_bank.v",
+    "rtl/part/fce_bank_ram.v",
+    "rtl/part/fce_bist.v",
+    "rtl/part/fce_config.v",
+    "rtl/part/fce_crossbar.v",
+    "rtl/part/fce_cutoff.v",
+    "rtl/part/fce_egress.v",
+    "rtl/part/fce_ingress.v",
+    "rtl/part/fce_issue.v",
+    "rtl/part/fce_match.v",
+    "rtl/part/fce_partition.v",
+    "rtl/part/fce_prefix.v",
+    "rtl/part/fce_record_queue.v",
+    "rtl/part/fce_stats.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tb_tatting_fce",
+    "files": [
+      "rtl/top/fce_axi_slave.v",
+      "rtl/top/fce_clock_reset.v",
+      "rtl/top/fce_column.v",
+      "rtl/top/fce_export.v",
+      "rtl/top/fce_tap.v",
+      "rtl/top/fce_test_control.v",
+      "rtl/top/fce_timestamp.v",
+      "rtl/top/tatting_fce.v",
+      "rtl/models/asap7_cells.v",
+      "rtl/models/fakeregfile_128x64.v",
+      "model/fce_ref_model.sv",
+      "tb/tb_tatting_fce.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "instance": "dut.u_partition0",
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=domains",
+      "+test=hazards",
+      "+test=aging",
+      "+test=records",
+      "+test=axi",
+      "+test=tap"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fce_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/fce_partition/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
