@@ -183,3 +183,15 @@ kept as directed cases of the hazards and aging runs.
        judge expiry and as the age it writes.
      - bank pipeline model (epoch changes with groups in flight), and
        ``+test=aging``
+   * - R20
+     - Software advances the epoch every 2^15 cycles while one flow keeps a
+       bank busy. The bank's scrub pass then needs all of its 128 forced
+       slots, 128 x 256 = 2^15 cycles, and its last step falls within a few
+       cycles of the next pass's start. One more register on the epoch's
+       path would leave index 127 unscrubbed in every pass, and the age wrap
+       of R4 returns.
+     - minor
+     - A software advance waits 3 x 2^14 = 49,152 cycles after the previous
+       epoch change, leaving 2^14 cycles of margin.
+     - ``+test=aging`` (six advances at the shortest spacing, one bank kept
+       busy during a pass)

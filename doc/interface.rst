@@ -543,8 +543,8 @@ Epoch
 The epoch advances when the count of cycles since the previous change reaches
 a whole multiple of 2^EPOCH_SHIFT. A write of ``EPOCH_SHIFT`` takes effect at
 once, so a shorter period ends the epoch at the next multiple of the new
-period. A write of 1 to ``EPOCH_ADVANCE`` is held pending until at least 2^15
-cycles have passed since the previous epoch change, then advances the epoch
+period. A write of 1 to ``EPOCH_ADVANCE`` is held pending until at least 49,152
+(3 x 2^14) cycles have passed since the previous epoch change, then advances the epoch
 and restarts the period. A write while an advance is pending merges with it.
 ``rst_n`` clears a pending advance.
 
@@ -756,7 +756,7 @@ Requests that meet
    * - ``EPOCH_ADVANCE`` written while an advance is pending, or near the
        end of a period
      - A pending advance merges further writes. Every epoch change is at
-       least 2^15 cycles after the previous one, whichever caused it.
+       least 49,152 cycles after the previous one, whichever caused it.
    * - ``CONTROL`` bit 0 cleared while a record is offered
      - The offered record stays offered until it transfers, and no further
        record is offered.

@@ -210,10 +210,9 @@ the forced slot as one more cycle of the beat it holds (see Stage 4 hold).
 Forced slots alone therefore give a pass its 128 steps within 128 x 256 = 2^15
 cycles of the epoch change, counted from the cycle in which the bank sees the
 change. The epoch period is at least 2^17 cycles and a software advance waits
-at least 2^15 cycles after the previous change (see Top function), so every
-pass ends within its own epoch. At the shortest software spacing, in a bank
-that issue keeps busy, the last forced step of a pass falls within a few cycles
-of the next epoch change, so that spacing has no margin to spare.
+at least 3 x 2^14 = 49,152 cycles after the previous change (see Top
+function), so every pass ends within its own epoch with at least 2^14 cycles
+to spare, even in a bank that issue keeps busy.
 
 An entry last updated in epoch a becomes expired in epoch a + 2 and would look
 live again in epoch a + 4. The pass of epoch a + 2 ends before epoch a + 3
@@ -540,8 +539,9 @@ group, the record queue and the sweeps. It does not tell forced scrub slots
 from idle ones. It lets the epoch advance as often as every third cycle, far
 more often than the design, so that epoch changes with groups in flight are
 covered, but only once the previous scrub pass has issued all its steps.
-Whether a pass ends before the next epoch change, which rests on the 2^15
-spacing, is therefore not checked by the models.
+Whether a pass ends before the next epoch change, which rests on the
+49,152-cycle spacing of software advances, is therefore not checked by the
+models.
 
 Each counterexample is kept as a directed case of the testbench.
 
@@ -646,8 +646,8 @@ The epoch advances by one every 2^EPOCH_SHIFT cycles. ``EPOCH_SHIFT`` is
 never below 17, so the period is at least 2^17 cycles. Software can also
 advance the epoch through ``EPOCH_ADVANCE``, which restarts the period. This
 lets aging be forced and tested in a short run. The advance waits until at
-least 2^15 cycles have passed since the previous epoch change, so that the
-scrub pass of the previous epoch has ended (see Aging and the age scrub).
+least 49,152 cycles (3 x 2^14) have passed since the previous epoch change,
+so that the scrub pass of the previous epoch has ended with margin (see Aging and the age scrub).
 
 Configuration
 -------------

@@ -112,11 +112,12 @@ module fce_timestamp (
   wire        period_end = (period_count | ~period_mask) == {48{1'b1}};
 
   // forced advance
-  // A requested advance waits until 2^15 cycles have passed since the last
-  // epoch change. Requests that arrive while one is waiting are merged into it.
+  // A requested advance waits until 3 x 2^14 cycles have passed since the last
+  // epoch change, which leaves a busy bank's scrub pass (at most 2^15 cycles in
+  // forced slots) 2^14 cycles of margin before the next pass starts. Requests that arrive while one is waiting are merged into it.
   // A period end in the same cycle takes the change, and the request waits on.
   reg  advance_pending;
-  wire advance_allowed = period_count[47:15] != 33'd0;
+  wire advance_allowed = period_count >= 48'd49152;
   wire advance_now = advance_pending && advance_allowed;
   wire epoch_change = period_end || advance_now;
 
