@@ -1,0 +1,76 @@
+# floorplan
+set utilization 0.54
+set aspect_ratio 2.0
+set die_margin_x 0.432
+set die_margin_y 0.54
+set sram_master fakeregfile_128x64
+# The keep-out on the pin side leaves the router room to bring some 200
+# wires down from M6 and M5 to each SRAM's M4 pins.
+set sram_halo_x 2.16
+set sram_halo_y 0.54
+set sram_r0_shift 0.024
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# The top keeps the middle third of every 6.48 um of M6 for its own wires. The
+# pattern is symmetric within a period, so it falls on the same lattice in the
+# mirrored south row as long as the die height is a whole number of periods.
+set band_pitch 6.48
+set band_offset 2.16
+set band_height 2.16
+
+# pins
+set outer_ports {desc_valid desc_data desc_ready keep_valid keep_len}
+set test_ports {scan_en test_mode scan_in scan_out bist_run bist_done bist_fail}
+set clock_ports {clk rst_n}
+set test_corner_length 10.0
+set clock_pin_window 4.0
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+set pin_spacing 0.384
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_vdd_centre 1.08
+set m6_vss_centre 5.40
+set sram_m5_width 0.12
+set sram_m5_pitch 1.536
+set sram_m5_clearance 0.7
+# Smaller than the row keep-out, so the core straps still reach the rails of
+# the rows above and below each SRAM.
+set sram_grid_halo_y 0.27
+
+# routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
+set place_density 0.62
+set port_buffer_cell BUFx3_ASAP7_75t_R
+set scan_chains 4
+set scan_band_height 5.4
+
+# clock tree
+set sram_clock_pin_names {rclk wclk}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_sink_slew 60
+
+# Repair before routing keeps 20 ps in hand for the routed wires, and hold
+# repair 10 ps for the difference between this timing and flat timing at the
+# top.
+set setup_margin 20
+set hold_margin 10
+
+# routing
+set route_setup_margin 10
+set route_time_limit 2400
+set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

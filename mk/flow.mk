@@ -1,0 +1,155 @@
+# partition layout stages; the tools themselves are named in tools/synth.mk
+
+# a failed step leaves no output that a later make would take as done
+.DELETE_ON_ERROR:
+
+PART := fce_partition
+PART_DIR := build/$(PART)
+PART_SCRIPTS := flow/$(PART)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PART_DIR)/lib
+PNR_THREADS := 8
+
+# sources
+PART_RTL := $(sort $(wildcard rtl/part/*.v)) $(sort $(wildcard rtl/lib/*.v))
+PART_MODES := func bist shift capture
+PART_SDC := $(firstword $(wildcard constraints/$(PART)/func.sdc) $(PART_DIR)/clock_only.sdc)
+PART_MODE_SDCS := $(wildcard $(foreach mode,$(PART_MODES),constraints/$(PART)/$(mode).sdc))
+PART_CONSTRAINTS := $(sort $(PART_SDC) $(wildcard constraints/$(PART)/*))
+COMMON_TCL := $(sort $(wildcard flow/common/*.tcl)) $(wildcard tools/pnr_options.tcl)
+
+# kit views, slow corner
+VT_TAGS := RVT LVT SLVT
+KIT_LIB_NAMES := $(foreach vt,$(VT_TAGS), \
+  asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 \
+  asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 \
+  asap7sc7p5t_AO_$(vt)_SS_nldm_211120 \
+  asap7sc7p5t_OA_$(vt)_SS_nldm_211120 \
+  asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)
+KIT_LIBS := $(foreach name,$(KIT_LIB_NAMES),$(KIT_LIB_DIR)/$(name).lib)
+KIT_LIBS_FAST := $(subst _SS_,_FF_,$(KIT_LIBS))
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(KIT_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(KIT_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# clock-only constraints until the partition's own exist
+$(PART_DIR)/clock_only.sdc:
+	@mkdir -p $(@D)
+	printf '%s\n' \
+	  'create_clock -name clk -period 943 [get_ports clk]' \
+	  'set_clock_uncertainty -setup 28 [get_clocks clk]' \
+	  'set_clock_uncertainty -hold 8 [get_clocks clk]' \
+	  'set_timing_derate -early 0.95' \
+	  'set_timing_derate -late 1.05' \
+	  'set_input_delay -clock clk 425 [get_ports desc_*]' \
+	  'set_output_delay -clock clk 380 [get_ports {keep_* desc_ready}]' > $@
+
+# A stage is redone when the content of its inputs changes. Each stage depends
+# on a checksum file that is rewritten only when a sum differs, so a rebuilt
+# input with the same content leaves later stages alone.
+.PHONY: FORCE
+FORCE:
+
+define content_sum
+$(PART_DIR)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.next
+	@if cmp -s $$@.next $$@; then rm -f $$@.next; else mv $$@.next $$@; echo "inputs of $(1) changed"; fi
+endef
+
+FLOORPLAN_INPUTS := $(PART_DIR)/1_synth.v $(PART_CONSTRAINTS) $(PART_SCRIPTS)/floorplan.tcl \
+  $(PART_SCRIPTS)/scan_swap.tcl $(PART_SCRIPTS)/settings.tcl $(COMMON_TCL)
+PDN_INPUTS := $(PART_DIR)/2_floorplan.odb $(PART_SCRIPTS)/pdn.tcl $(PART_SCRIPTS)/settings.tcl $(COMMON_TCL)
+PLACE_INPUTS := $(PART_DIR)/3_pdn.odb $(PART_CONSTRAINTS) $(PART_SCRIPTS)/place.tcl \
+  $(PART_SCRIPTS)/scan_stitch.tcl $(PART_SCRIPTS)/settings.tcl $(COMMON_TCL)
+
+$(eval $(call content_sum,2_floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call content_sum,3_pdn,$(PDN_INPUTS)))
+$(eval $(call content_sum,4_place,$(PLACE_INPUTS)))
+
+CTS_INPUTS := $(PART_DIR)/4_place.odb $(PART_CONSTRAINTS) $(PART_SCRIPTS)/cts.tcl \
+  $(PART_SCRIPTS)/settings.tcl $(COMMON_TCL)
+$(eval $(call content_sum,5_cts,$(CTS_INPUTS)))
+
+ROUTE_INPUTS := $(PART_DIR)/5_cts.odb $(PART_CONSTRAINTS) $(PART_SCRIPTS)/route.tcl \
+  $(PART_SCRIPTS)/settings.tcl $(COMMON_TCL)
+$(eval $(call content_sum,6_route,$(ROUTE_INPUTS)))
+
+# environment of every layout step
+FLOW_ENV = DESIGN=$(PART) BUILD_DIR=$(PART_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC_FILE=$(PART_SDC) MODE_SDC_FILES="$(PART_MODE_SDCS)" \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+  LIB_FILES="$(KIT_LIBS) $(MACRO_LIBS)"
+
+$(PART_DIR)/2_floorplan.odb: $(PART_DIR)/2_floorplan.sum $(KIT_LIBS)
+	@mkdir -p $(PART_DIR)/logs $(PART_DIR)/reports
+	$(FLOW_ENV) $(PNR_RUN) -log $(PART_DIR)/logs/2_floorplan.log $(PART_SCRIPTS)/floorplan.tcl
+
+$(PART_DIR)/3_pdn.odb: $(PART_DIR)/3_pdn.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(PART_DIR)/logs/3_pdn.log $(PART_SCRIPTS)/pdn.tcl
+
+$(PART_DIR)/4_place.odb: $(PART_DIR)/4_place.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(PART_DIR)/logs/4_place.log $(PART_SCRIPTS)/place.tcl
+
+# the clock tree and hold repair see the fast corner too
+$(PART_DIR)/5_cts.odb: $(PART_DIR)/5_cts.sum $(KIT_LIBS_FAST)
+	$(FLOW_ENV) FAST_LIB_FILES="$(KIT_LIBS_FAST) $(MACRO_LIBS)" \
+	  $(PNR_RUN) -log $(PART_DIR)/logs/5_cts.log $(PART_SCRIPTS)/cts.tcl
+
+$(PART_DIR)/6_route.odb: $(PART_DIR)/6_route.sum $(KIT_LIBS_FAST)
+	$(FLOW_ENV) FAST_LIB_FILES="$(KIT_LIBS_FAST) $(MACRO_LIBS)" \
+	  $(PNR_RUN) -log $(PART_DIR)/logs/6_route.log $(PART_SCRIPTS)/route.tcl
+
+.PHONY: synth floorplan pdn place cts route check-placed ci-flow
+synth: $(PART_DIR)/1_synth.v $(PART_DIR)/synth.v
+floorplan: $(PART_DIR)/2_floorplan.odb
+pdn: $(PART_DIR)/3_pdn.odb
+place: $(PART_DIR)/4_place.odb
+cts: $(PART_DIR)/5_cts.odb
+route: $(PART_DIR)/6_route.odb
+
+# floorplan, scan and constraint targets held on the placed partition
+check-placed: $(PART_DIR)/4_place.odb
+	$(FLOW_ENV) $(PNR_RUN) -log $(PART_DIR)/logs/check_placed.log flow/checks/placed_partition.tcl
+
+ci-flow: synth check-placed report-place
+
+# layout picture
+PICTURE := doc/images/$(PART)_placed.png
+.PHONY: picture
+picture: $(PART_DIR)/4_place.odb
+	@mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) STAGE=4_place PICTURE=$(PICTURE) PICTURE_RESOLUTION=0.25 \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
+
+# timing of a stage in each mode
+.PHONY: report-place report-cts report-route
+report-place: $(foreach mode,$(PART_MODES),$(PART_DIR)/reports/4_place_$(mode).rpt)
+report-cts: $(foreach mode,$(PART_MODES),$(PART_DIR)/reports/5_cts_$(mode).rpt)
+report-route: $(foreach mode,$(PART_MODES),$(PART_DIR)/reports/6_route_$(mode).rpt)
+
+define mode_report
+$(PART_DIR)/reports/$(1)_%.rpt: $(PART_DIR)/$(1).odb $(PART_CONSTRAINTS) flow/common/report_timing.tcl
+	$$(FLOW_ENV) $(2) STAGE=$(1) MODE=$$* MODE_SDC=constraints/$(PART)/$$*.sdc \
+	  $$(PNR_RUN) -log $(PART_DIR)/logs/report_$(1)_$$*.log flow/common/report_timing.tcl
+endef
+$(eval $(call mode_report,4_place,))
+$(eval $(call mode_report,5_cts,FAST_LIB_FILES="$(KIT_LIBS_FAST) $(MACRO_LIBS)"))
+$(eval $(call mode_report,6_route,FAST_LIB_FILES="$(KIT_LIBS_FAST) $(MACRO_LIBS)"))
+
+# trial global route of the placed partition, for congestion
+.PHONY: report-congestion
+report-congestion: $(PART_DIR)/reports/4_place_route.log
+
+$(PART_DIR)/reports/4_place_route.log: $(PART_DIR)/4_place.odb flow/common/report_congestion.tcl
+	$(FLOW_ENV) STAGE=4_place $(PNR_RUN) -log $@ flow/common/report_congestion.tcl > /dev/null

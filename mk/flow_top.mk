@@ -1,0 +1,116 @@
+# partition views and the top-level layout stages; the tools are named in tools/synth.mk
+
+# the top and the views take four threads, beside the partition's own runs
+$(PART_DIR)/views/%: PNR_THREADS := 4
+$(TOP_DIR)/%: PNR_THREADS := 4
+$(TOP_DIR)/%: SYNTH_THREADS := 4
+
+# views of the placed partition
+PART_VIEW_STAGE ?= 4_place
+PART_VIEW_DIR := $(PART_DIR)/views
+PART_CORNERS := slow typical fast
+CORNER_TAG_slow := SS
+CORNER_TAG_typical := TT
+CORNER_TAG_fast := FF
+corner_libs = $(subst _SS_,_$(CORNER_TAG_$(1))_,$(KIT_LIBS))
+
+$(eval $(call content_sum,views,$(PART_DIR)/$(PART_VIEW_STAGE).odb flow/$(PART)/views.tcl flow/common/setup.tcl))
+
+$(PART_VIEW_DIR)/$(PART).lef: $(PART_DIR)/views.sum
+	@mkdir -p $(@D) $(PART_DIR)/logs
+	$(FLOW_ENV) VIEW=lef VIEW_DIR=$(PART_VIEW_DIR) VIEW_STAGE=$(PART_VIEW_STAGE) \
+	  $(PNR_RUN) -log $(PART_DIR)/logs/views_lef.log flow/$(PART)/views.tcl
+
+# Each corner is written in a session that has only that corner's Liberty,
+# so that no view takes another corner's clock-to-output.
+define corner_view
+$(PART_VIEW_DIR)/$(PART)_$(1).lib: $(PART_DIR)/views.sum $(call corner_libs,$(1))
+	@mkdir -p $$(@D) $(PART_DIR)/logs
+	$$(FLOW_ENV) LIB_FILES="$(call corner_libs,$(1)) $(MACRO_LIBS)" VIEW=$(1) VIEW_DIR=$(PART_VIEW_DIR) \
+	  VIEW_STAGE=$(PART_VIEW_STAGE) $$(PNR_RUN) -log $(PART_DIR)/logs/views_$(1).log flow/$(PART)/views.tcl
+endef
+$(foreach corner,$(PART_CORNERS),$(eval $(call corner_view,$(corner))))
+
+PART_VIEWS := $(PART_VIEW_DIR)/$(PART).lef $(foreach corner,$(PART_CORNERS),$(PART_VIEW_DIR)/$(PART)_$(corner).lib)
+
+.PHONY: partition-views
+partition-views: $(PART_VIEWS)
+
+# top level
+# The top's netlist reads the partition's slow view, so its boundary paths
+# are timed in synthesis. The views default to the placed partition;
+# TOP_PART_VIEWS can point at another set, such as one written from an earlier
+# partition stage.
+TOP_PART_VIEWS ?= $(PART_VIEW_DIR)
+TOP_PART_LEF := $(TOP_PART_VIEWS)/$(PART).lef
+TOP_PART_LIB := $(TOP_PART_VIEWS)/$(PART)_slow.lib
+TOP_SCRIPTS := flow/$(TOP)
+TOP_MODES := func bist shift capture
+TOP_MODE_SDCS := $(foreach mode,$(TOP_MODES),constraints/$(TOP)/$(mode).sdc)
+TOP_CONSTRAINTS := $(sort $(wildcard constraints/$(TOP)/*))
+
+$(TOP_DIR)/synth/synth.v: MACRO_LIBS += $(TOP_PART_LIB)
+$(TOP_DIR)/synth/synth.v: MACRO_LEFS += $(TOP_PART_LEF)
+$(TOP_DIR)/1_synth.sum: $(TOP_PART_LIB) $(TOP_PART_LEF)
+TOP_SYNTH_INPUTS += $(TOP_PART_LIB) $(TOP_PART_LEF)
+
+define top_content_sum
+$(TOP_DIR)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.next
+	@if cmp -s $$@.next $$@; then rm -f $$@.next; else mv $$@.next $$@; echo "inputs of the top's $(1) changed"; fi
+endef
+
+TOP_COMMON := $(COMMON_TCL) $(TOP_SCRIPTS)/settings.tcl $(TOP_SCRIPTS)/partitions.tcl $(TOP_SCRIPTS)/pins.tcl
+TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_CONSTRAINTS) \
+  $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/scan_swap.tcl $(TOP_COMMON)
+TOP_PDN_INPUTS := $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPTS)/pdn.tcl $(TOP_COMMON)
+TOP_PLACE_INPUTS := $(TOP_DIR)/3_pdn.odb $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/place.tcl \
+  $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_COMMON)
+
+$(eval $(call top_content_sum,2_floorplan,$(TOP_FLOORPLAN_INPUTS)))
+$(eval $(call top_content_sum,3_pdn,$(TOP_PDN_INPUTS)))
+$(eval $(call top_content_sum,4_place,$(TOP_PLACE_INPUTS)))
+
+TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC_FILE=constraints/$(TOP)/func.sdc MODE_SDC_FILES="$(TOP_MODE_SDCS)" \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_PART_LEF)" \
+  LIB_FILES="$(KIT_LIBS) $(TOP_PART_LIB)"
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.sum $(KIT_LIBS)
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/2_floorplan.log $(TOP_SCRIPTS)/floorplan.tcl
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.sum
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/3_pdn.log $(TOP_SCRIPTS)/pdn.tcl
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.sum
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log $(TOP_SCRIPTS)/place.tcl
+
+.PHONY: top-floorplan top-pdn top-place
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn: $(TOP_DIR)/3_pdn.odb
+top-place: $(TOP_DIR)/4_place.odb
+
+# timing of the placed top in each mode
+.PHONY: top-report-place
+top-report-place: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/4_place_$(mode).rpt)
+
+$(TOP_DIR)/reports/4_place_%.rpt: $(TOP_DIR)/4_place.odb constraints/$(TOP)/%.sdc $(TOP_CONSTRAINTS) flow/common/report_timing.tcl
+	$(TOP_ENV) STAGE=4_place MODE=$* MODE_SDC=constraints/$(TOP)/$*.sdc \
+	  $(PNR_RUN) -log $(TOP_DIR)/logs/report_4_place_$*.log flow/common/report_timing.tcl
+
+# layout picture
+TOP_PICTURE := doc/images/$(TOP)_placed.png
+.PHONY: top-picture
+top-picture: $(TOP_DIR)/4_place.odb
+	@mkdir -p $(dir $(TOP_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) STAGE=4_place PICTURE=$(TOP_PICTURE) PICTURE_RESOLUTION=0.6 \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+# trial global route of the placed top, for congestion
+.PHONY: top-report-congestion
+top-report-congestion: $(TOP_DIR)/reports/4_place_route.log
+
+$(TOP_DIR)/reports/4_place_route.log: $(TOP_DIR)/4_place.odb flow/common/report_congestion.tcl
+	$(TOP_ENV) STAGE=4_place $(PNR_RUN) -log $@ flow/common/report_congestion.tcl > /dev/null

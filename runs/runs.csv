@@ -1,0 +1,12 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+p01-partition-first-size,place,-11.1,-145.5,-1.6,0,,13538,"8 banks; 38,635 placed cells; rec_ready with half the period of input delay; trial global route -40.2 ps"
+p02-spine-budgets,place,8.6,0.0,-1.4,0,,13574,"spine inputs at 200 ps; 38,938 placed cells; trial global route -95.2 ps, 9.9% of the die over capacity"
+p03-bank-regions,place,-2.1,-2.1,-1.5,0,,13574,"bank registers held over their channels; trial global route -136.3 ps, 41.1% of the die over capacity; not kept"
+t01-top-strip-blockage,place,20.8,0.0,21.2,,,128175,"top; partition view from its power-grid stage; strips blocked during placement; 28,360 placed cells; -1180.3 ps before"
+t02-top-placed-views,place,4.5,0.0,33.5,,,126561,"top; placed partition's views; end blocks 9.936 um; 28,344 placed cells; trial global route -292.6 ps, 770 congested edges"
+t03-top-spine-m6,place,19.1,0.0,33.0,,,126561,"top; M6 bands over the rows only; 28,317 placed cells; trial global route -145.3 ps, 22 congested edges"
+p04-route-first,route,,,,0,1104,13574,"clock tree and route on p02's placement; SRAM M5 straps 0.3 um from the pin edge; timing not extracted"
+p04-route-straps-centred,route,,,,0,1187,13574,"SRAM M5 straps 1.4 um from both edges; violations stay at the R0 pin edges"
+p04-route-r0-shift,route,22.9,0.0,8.7,0,196,13574,"R0 SRAMs half an M5 pitch off the track grid; extracted, every mode, slow and fast corners"
+p05-keepout-2um,route,,,,0,46,13574,"SRAM keep-out 2.16 um on the pin side; 16 nm slivers between back-to-back SRAMs; timing not extracted"
+p05-sram-abutment,route,76.2,0.0,6.1,0,6,13574,"newer RTL; back-to-back SRAMs abut; 6 violations at two pins of bank 5; extracted, every mode, slow and fast corners"
