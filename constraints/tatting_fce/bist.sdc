@@ -1,0 +1,21 @@
+set timing_mode bist
+set clock_period 943
+
+create_clock -name clk -period $clock_period [get_ports clk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+# axi_clk is the divider at the test clock mux output, at half the rate of clk
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_pins u_clock_reset.u_test_clock_mux.u_mux/Y]
+
+set test_mode_pin [get_pins -of_objects [get_cells u_test.u_test_mode_sync.sync_out*] -filter "direction == output"]
+set test_mode_value [expr {[get_property $test_mode_pin lib_pin_name] eq "QN" ? 1 : 0}]
+
+# test mode held off at its synchronizer, where an inverting flop output holds the complement
+set_case_analysis $test_mode_value $test_mode_pin
+
+# scan enable held off while bist runs
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] environment.tcl]
+source [file join [file dirname [info script]] crossings.tcl]
+source [file join [file dirname [info script]] ports.tcl]

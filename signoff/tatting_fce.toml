@@ -1,0 +1,141 @@
+include = "signoff/tatting_fce.limits.toml"
+design = "designs/tatting_fce.json"
+
+[files]
+synth = "build/tatting_fce/synth.v"
+def = "build/tatting_fce/final.def"
+gds = "build/tatting_fce/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tatting_fce/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tatting_fce/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tatting_fce/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tatting_fce/bist.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fce_partition"
+lef = "build/fce_partition/views/fce_partition.lef"
+gds = "build/fce_partition/final.gds"
+lib = { slow = "build/fce_partition/views/fce_partition_slow.lib", typical = "build/fce_partition/views/fce_partition_typical.lib", fast = "build/fce_partition/views/fce_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and lockup latches are added after the floorplan and the chains are stitched in placement order, so the RTL leaves scan_in unread and the top's own scan_out tied low"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches (DLLx1) where a top chain passes between the clk and axi_clk trees keep shift hold independent of the skew between them"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of both response codes is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two low address bits select nothing"
+
+# tck into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_run*", "u_tap.test_mode*"]
+to = ["u_test.u_bist_run_sync.sync_meta*", "u_test.u_test_mode_sync.sync_meta*"]
+gated_by = ["u_clock_reset.reset_stage*"]
+reason = "the TAP's BIST_CTRL and SCAN_MODE registers enter two-flop synchronizers in the clk domain"
+
+# clk into tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_column*.bist_done_repeat*", "u_column*.bist_fail_repeat*"]
+to = ["u_test.u_status_sync.sync_meta*"]
+gated_by = ["trst_n"]
+reason = "bist done and fail bits enter a two-flop synchronizer on tck, and are static by the time BIST_STATUS is captured"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 test reset: it clears the TAP asynchronously and resets the status synchronizer, and is released while TMS is held high, so the TAP stays in Test-Logic-Reset for the edge that follows"
+
+[power]
+mode = "func"
+workload = "test=workload"
+# three feed points on the M9 strap under each bump, as the power grid script
+# flow/tatting_fce/pdn.tcl writes them for the current die
+sources.VDD = [
+  ["M9", 17.572, 12.420], ["M9", 17.572, 18.420], ["M9", 17.572, 24.420],
+  ["M9", 17.572, 112.420], ["M9", 17.572, 118.420], ["M9", 17.572, 124.420],
+  ["M9", 67.572, 62.420], ["M9", 67.572, 68.420], ["M9", 67.572, 74.420],
+  ["M9", 67.572, 162.420], ["M9", 67.572, 168.420], ["M9", 67.572, 174.420],
+  ["M9", 117.572, 12.420], ["M9", 117.572, 18.420], ["M9", 117.572, 24.420],
+  ["M9", 117.572, 112.420], ["M9", 117.572, 118.420], ["M9", 117.572, 124.420],
+  ["M9", 167.572, 62.420], ["M9", 167.572, 68.420], ["M9", 167.572, 74.420],
+  ["M9", 167.572, 162.420], ["M9", 167.572, 168.420], ["M9", 167.572, 174.420],
+  ["M9", 217.572, 12.420], ["M9", 217.572, 18.420], ["M9", 217.572, 24.420],
+  ["M9", 217.572, 112.420], ["M9", 217.572, 118.420], ["M9", 217.572, 124.420],
+  ["M9", 267.572, 62.420], ["M9", 267.572, 68.420], ["M9", 267.572, 74.420],
+  ["M9", 267.572, 162.420], ["M9", 267.572, 168.420], ["M9", 267.572, 174.420],
+  ["M9", 317.572, 12.420], ["M9", 317.572, 18.420], ["M9", 317.572, 24.420],
+  ["M9", 317.572, 112.420], ["M9", 317.572, 118.420], ["M9", 317.572, 124.420],
+  ["M9", 367.572, 62.420], ["M9", 367.572, 68.420], ["M9", 367.572, 74.420],
+  ["M9", 367.572, 162.420], ["M9", 367.572, 168.420], ["M9", 367.572, 174.420],
+  ["M9", 417.572, 12.420], ["M9", 417.572, 18.420], ["M9", 417.572, 24.420],
+  ["M9", 417.572, 112.420], ["M9", 417.572, 118.420], ["M9", 417.572, 124.420],
+  ["M9", 467.572, 62.420], ["M9", 467.572, 68.420], ["M9", 467.572, 74.420],
+  ["M9", 467.572, 162.420], ["M9", 467.572, 168.420], ["M9", 467.572, 174.420],
+  ["M9", 517.572, 12.420], ["M9", 517.572, 18.420], ["M9", 517.572, 24.420],
+  ["M9", 517.572, 112.420], ["M9", 517.572, 118.420], ["M9", 517.572, 124.420],
+  ["M9", 567.572, 62.420], ["M9", 567.572, 68.420], ["M9", 567.572, 74.420],
+  ["M9", 567.572, 162.420], ["M9", 567.572, 168.420], ["M9", 567.572, 174.420],
+  ["M9", 617.572, 12.420], ["M9", 617.572, 18.420], ["M9", 617.572, 24.420],
+  ["M9", 617.572, 112.420], ["M9", 617.572, 118.420], ["M9", 617.572, 124.420],
+  ["M9", 667.572, 62.420], ["M9", 667.572, 68.420], ["M9", 667.572, 74.420],
+  ["M9", 667.572, 162.420], ["M9", 667.572, 168.420], ["M9", 667.572, 174.420],
+]
+sources.VSS = [
+  ["M9", 20.172, 62.420], ["M9", 20.172, 68.420], ["M9", 20.172, 74.420],
+  ["M9", 20.172, 162.420], ["M9", 20.172, 168.420], ["M9", 20.172, 174.420],
+  ["M9", 70.172, 12.420], ["M9", 70.172, 18.420], ["M9", 70.172, 24.420],
+  ["M9", 70.172, 112.420], ["M9", 70.172, 118.420], ["M9", 70.172, 124.420],
+  ["M9", 120.172, 62.420], ["M9", 120.172, 68.420], ["M9", 120.172, 74.420],
+  ["M9", 120.172, 162.420], ["M9", 120.172, 168.420], ["M9", 120.172, 174.420],
+  ["M9", 170.172, 12.420], ["M9", 170.172, 18.420], ["M9", 170.172, 24.420],
+  ["M9", 170.172, 112.420], ["M9", 170.172, 118.420], ["M9", 170.172, 124.420],
+  ["M9", 220.172, 62.420], ["M9", 220.172, 68.420], ["M9", 220.172, 74.420],
+  ["M9", 220.172, 162.420], ["M9", 220.172, 168.420], ["M9", 220.172, 174.420],
+  ["M9", 270.172, 12.420], ["M9", 270.172, 18.420], ["M9", 270.172, 24.420],
+  ["M9", 270.172, 112.420], ["M9", 270.172, 118.420], ["M9", 270.172, 124.420],
+  ["M9", 320.172, 62.420], ["M9", 320.172, 68.420], ["M9", 320.172, 74.420],
+  ["M9", 320.172, 162.420], ["M9", 320.172, 168.420], ["M9", 320.172, 174.420],
+  ["M9", 370.172, 12.420], ["M9", 370.172, 18.420], ["M9", 370.172, 24.420],
+  ["M9", 370.172, 112.420], ["M9", 370.172, 118.420], ["M9", 370.172, 124.420],
+  ["M9", 420.172, 62.420], ["M9", 420.172, 68.420], ["M9", 420.172, 74.420],
+  ["M9", 420.172, 162.420], ["M9", 420.172, 168.420], ["M9", 420.172, 174.420],
+  ["M9", 470.172, 12.420], ["M9", 470.172, 18.420], ["M9", 470.172, 24.420],
+  ["M9", 470.172, 112.420], ["M9", 470.172, 118.420], ["M9", 470.172, 124.420],
+  ["M9", 520.172, 62.420], ["M9", 520.172, 68.420], ["M9", 520.172, 74.420],
+  ["M9", 520.172, 162.420], ["M9", 520.172, 168.420], ["M9", 520.172, 174.420],
+  ["M9", 570.172, 12.420], ["M9", 570.172, 18.420], ["M9", 570.172, 24.420],
+  ["M9", 570.172, 112.420], ["M9", 570.172, 118.420], ["M9", 570.172, 124.420],
+  ["M9", 620.172, 62.420], ["M9", 620.172, 68.420], ["M9", 620.172, 74.420],
+  ["M9", 620.172, 162.420], ["M9", 620.172, 168.420], ["M9", 620.172, 174.420],
+  ["M9", 670.172, 12.420], ["M9", 670.172, 18.420], ["M9", 670.172, 24.420],
+  ["M9", 670.172, 112.420], ["M9", 670.172, 118.420], ["M9", 670.172, 124.420],
+]
