@@ -65,7 +65,8 @@
       "+test=aging",
       "+test=records",
       "+test=axi",
-      "+test=tap"
+      "+test=tap",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,7 +81,8 @@
       "+test=aging",
       "+test=records",
       "+test=axi",
-      "+test=tap"
+      "+test=tap",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -653,7 +653,9 @@ The TAP follows IEEE 1149.1. The instruction register has 4 bits and captures
      - bypass
 
 BIST_CTRL and SCAN_MODE capture the value their register holds, so a read
-returns the current setting. Data registers shift out least significant bit
+returns the current setting. Scan mode leaves the flops and the flow tables
+undefined, so ``rst_n`` must be applied after SCAN_MODE is cleared and before
+descriptors are sent. Data registers shift out least significant bit
 first. ``tdo`` is 0 outside Shift-IR and Shift-DR. After ``trst_n`` or
 Test-Logic-Reset the instruction is IDCODE and bist_run and test_mode are 0.
 bist_run and test_mode reach clk through two-flop synchronizers, and the done

@@ -857,6 +857,12 @@ from a bypass register. The register is on a chain and captures the write data
 when the bank writes, so the write cone is observed and no unknown SRAM output
 enters capture.
 
+Scan mode leaves every flop and every flow table undefined, because the
+collars keep the SRAMs idle, so a table sweep in test_mode clears nothing,
+and a BIST run that scan mode froze can take one more step when test_mode
+falls. After SCAN_MODE is cleared, ``rst_n`` must be applied before
+descriptors are sent. The reset's sweep then clears every table.
+
 Memory BIST
 -----------
 
