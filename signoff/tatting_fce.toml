@@ -1,6 +1,11 @@
 include = "signoff/tatting_fce.limits.toml"
 design = "designs/tatting_fce.json"
 
+# the routed partition's hand-off views; CI's early run points at the placed
+# partition's views with -D partition_views=build/fce_partition/views
+[vars]
+partition_views = "build/fce_partition/handoff"
+
 [files]
 synth = "build/tatting_fce/synth.v"
 def = "build/tatting_fce/final.def"
@@ -28,9 +33,9 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fce_partition"
-lef = "build/fce_partition/views/fce_partition.lef"
+lef = "$partition_views/fce_partition.lef"
 gds = "build/fce_partition/final.gds"
-lib = { slow = "build/fce_partition/views/fce_partition_slow.lib", typical = "build/fce_partition/views/fce_partition_typical.lib", fast = "build/fce_partition/views/fce_partition_fast.lib" }
+lib = { slow = "$partition_views/fce_partition_slow.lib", typical = "$partition_views/fce_partition_typical.lib", fast = "$partition_views/fce_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -139,3 +144,11 @@ sources.VSS = [
   ["M9", 670.172, 12.420], ["M9", 670.172, 18.420], ["M9", 670.172, 24.420],
   ["M9", 670.172, 112.420], ["M9", 670.172, 118.420], ["M9", 670.172, 124.420],
 ]
+
+# a stuck bit in every SRAM model, so that BIST's fail path and the status
+# synchronizer's reset are exercised
+[[extra_bench]]
+top = "tb_tatting_fce"
+files = ["rtl/models/asap7_cells.v", "tests/cases/fakeregfile_128x64_stuck.v", "model/fce_ref_model.sv", "tb/tb_tatting_fce.sv"]
+inc = ["tb"]
+plusargs = ["+test=bist_fault"]
