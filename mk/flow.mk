@@ -9,7 +9,7 @@ PART_SCRIPTS := flow/$(PART)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PART_DIR)/lib
-PNR_THREADS := 8
+PNR_THREADS := 6
 
 # sources
 PART_RTL := $(sort $(wildcard rtl/part/*.v)) $(sort $(wildcard rtl/lib/*.v))
@@ -110,6 +110,44 @@ $(PART_DIR)/6_route.odb: $(PART_DIR)/6_route.sum $(KIT_LIBS_FAST)
 	$(FLOW_ENV) FAST_LIB_FILES="$(KIT_LIBS_FAST) $(MACRO_LIBS)" \
 	  $(PNR_RUN) -log $(PART_DIR)/logs/6_route.log $(PART_SCRIPTS)/route.tcl
 
+# ECO on the routed partition
+ECO_INPUTS := $(PART_DIR)/6_route.odb $(PART_CONSTRAINTS) $(PART_SCRIPTS)/eco.tcl \
+  $(PART_SCRIPTS)/settings.tcl $(COMMON_TCL)
+$(eval $(call content_sum,7_eco,$(ECO_INPUTS)))
+
+$(PART_DIR)/7_eco.odb: $(PART_DIR)/7_eco.sum $(KIT_LIBS_FAST)
+	$(FLOW_ENV) FAST_LIB_FILES="$(KIT_LIBS_FAST) $(MACRO_LIBS)" \
+	  $(PNR_RUN) -log $(PART_DIR)/logs/7_eco.log $(PART_SCRIPTS)/eco.tcl
+
+.PHONY: eco
+eco: $(PART_DIR)/7_eco.odb
+
+# final database, netlist and parasitics
+FINAL_SOURCE := 7_eco
+FINAL_CORNERS := slow typical fast
+FINAL_FILES := $(addprefix $(PART_DIR)/,final.odb final.def final.v $(foreach corner,$(FINAL_CORNERS),final_$(corner).spef))
+FINAL_INPUTS := $(PART_DIR)/$(FINAL_SOURCE).odb $(PART_SCRIPTS)/final.tcl $(PART_SCRIPTS)/settings.tcl $(COMMON_TCL)
+$(eval $(call content_sum,final,$(FINAL_INPUTS)))
+
+$(FINAL_FILES) &: $(PART_DIR)/final.sum
+	$(FLOW_ENV) FINAL_SOURCE=$(FINAL_SOURCE) $(PNR_RUN) -log $(PART_DIR)/logs/final.log $(PART_SCRIPTS)/final.tcl
+
+# GDS, the kit's cells merged into the routed DEF
+# The SRAM has no layout in the kit, so it stays an empty cell, a black box.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_128x64
+
+$(PART_DIR)/final.gds: $(PART_DIR)/final.def flow/common/stream.py
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(LAYOUT_PYTHON) flow/common/stream.py \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt $< $@ > $(PART_DIR)/logs/stream.log 2>&1 \
+	  || { tail -n 20 $(PART_DIR)/logs/stream.log; exit 1; }
+
+.PHONY: final gds
+final: $(FINAL_FILES)
+gds: $(PART_DIR)/final.gds
+
 .PHONY: synth floorplan pdn place cts route check-placed ci-flow
 synth: $(PART_DIR)/1_synth.v $(PART_DIR)/synth.v
 floorplan: $(PART_DIR)/2_floorplan.odb
@@ -132,6 +170,57 @@ picture: $(PART_DIR)/4_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) STAGE=4_place PICTURE=$(PICTURE) PICTURE_RESOLUTION=0.25 \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
 
+# hand-off views of the final partition
+# Each timing view is written in a session that holds only its corner's
+# Liberty, so that no view takes another corner's clock-to-output.
+HANDOFF_DIR := $(PART_DIR)/handoff
+CORNER_LIBS_slow := $(KIT_LIBS)
+CORNER_LIBS_typical := $(subst _SS_,_TT_,$(KIT_LIBS))
+CORNER_LIBS_fast := $(KIT_LIBS_FAST)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(PART),.gds .lef .v \
+  $(foreach corner,$(FINAL_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(PART_MODES),_$(mode).sdc))
+VIEW_INPUTS := $(PART_DIR)/final.odb flow/$(PART)/views.tcl flow/common/setup.tcl
+
+$(HANDOFF_DIR)/$(PART).gds: $(PART_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(PART).v: $(PART_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(PART)_%.spef: $(PART_DIR)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(PART).lef: $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) VIEW=lef VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=final \
+	  $(PNR_RUN) -log $(PART_DIR)/logs/handoff_lef.log flow/$(PART)/views.tcl
+
+define handoff_lib
+$(HANDOFF_DIR)/$(PART)_$(1).lib: $(VIEW_INPUTS) $(PART_DIR)/final_$(1).spef $(CORNER_LIBS_$(1))
+	@mkdir -p $$(@D)
+	$$(FLOW_ENV) LIB_FILES="$(CORNER_LIBS_$(1)) $(MACRO_LIBS)" VIEW=$(1) VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=final \
+	  VIEW_SPEF=$(PART_DIR)/final_$(1).spef $$(PNR_RUN) -log $(PART_DIR)/logs/handoff_$(1).log flow/$(PART)/views.tcl
+endef
+$(foreach corner,$(FINAL_CORNERS),$(eval $(call handoff_lib,$(corner))))
+
+$(HANDOFF_DIR)/$(PART)_%.sdc: $(VIEW_INPUTS) $(PART_CONSTRAINTS)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) VIEW=sdc VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=final MODE=$* MODE_SDC=constraints/$(PART)/$*.sdc \
+	  $(PNR_RUN) -log $(PART_DIR)/logs/handoff_$*_sdc.log flow/$(PART)/views.tcl
+
+.PHONY: handoff-partition
+handoff-partition: $(HANDOFF_VIEWS)
+
+ROUTED_PICTURE := doc/images/$(PART)_routed.png
+.PHONY: picture-routed
+picture-routed: $(PART_DIR)/final.def
+	@mkdir -p $(dir $(ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) STAGE=final PICTURE=$(ROUTED_PICTURE) PICTURE_RESOLUTION=0.23 \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(PART_DIR)/logs/picture_routed.log 2>&1
+
 # timing of a stage in each mode
 .PHONY: report-place report-cts report-route
 report-place: $(foreach mode,$(PART_MODES),$(PART_DIR)/reports/4_place_$(mode).rpt)
@@ -153,3 +242,9 @@ report-congestion: $(PART_DIR)/reports/4_place_route.log
 
 $(PART_DIR)/reports/4_place_route.log: $(PART_DIR)/4_place.odb flow/common/report_congestion.tcl
 	$(FLOW_ENV) STAGE=4_place $(PNR_RUN) -log $@ flow/common/report_congestion.tcl > /dev/null
+
+# the partition from its sources to GDS, then the whole sign-off run
+SIGNOFF_THREADS := 6
+.PHONY: signoff-partition
+signoff-partition: $(PART_DIR)/synth.v $(FINAL_FILES) $(PART_DIR)/final.gds
+	signoff run signoff/$(PART).toml --out build/signoff/$(PART) -j $(SIGNOFF_THREADS)

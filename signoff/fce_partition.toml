@@ -76,3 +76,8 @@ reason = "class thresholds are 24 bits wide, so the upper byte of a configuratio
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "class thresholds are 24 bits wide, so the upper byte of a configuration read is zero"

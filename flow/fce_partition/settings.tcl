@@ -74,3 +74,10 @@ set hold_margin 10
 set route_setup_margin 10
 set route_time_limit 2400
 set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# final stage
+set physical_cells {TAPCELL_ASAP7_75t_R FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+set spef_corners {slow typical fast}
+
+# ECO on the routed partition
+set sram_leaf_buffer BUFx16f_ASAP7_75t_L

@@ -1,0 +1,15 @@
+name,figure,value
+fce_partition,bench_descriptors_per_cycle,2.407
+fce_partition,bench_latency_cycles,9
+fce_partition,cell_area_um2,6459.6
+fce_partition,core_area_um2,13328.2
+fce_partition,die_area_um2,13574.1
+fce_partition,excepted_endpoints,0
+fce_partition,exceptions,5
+fce_partition,hold_slack_ns,0.007452
+fce_partition,period_ns,0.943
+fce_partition,power_mw,66.7608
+fce_partition,setup_slack_ns,0.082229
+fce_partition,synth_cells,34842
+fce_partition,timed_endpoints,87248
+fce_partition,wire_length_um,315000
