@@ -248,3 +248,8 @@ SIGNOFF_THREADS := 6
 .PHONY: signoff-partition
 signoff-partition: $(PART_DIR)/synth.v $(FINAL_FILES) $(PART_DIR)/final.gds
 	signoff run signoff/$(PART).toml --out build/signoff/$(PART) -j $(SIGNOFF_THREADS)
+
+# A partition view reads only the kit's macro, even when the top's synthesis,
+# whose own macro list holds the view itself, is what asks for it.
+$(PART_DIR)/views/%: MACRO_LEFS := $(MACRO_LEFS)
+$(PART_DIR)/handoff/%: MACRO_LEFS := $(MACRO_LEFS)
