@@ -38,10 +38,11 @@ partition-views: $(PART_VIEWS)
 
 # top level
 # The top's netlist reads the partition's slow view, so its boundary paths
-# are timed in synthesis. The views default to the placed partition;
-# TOP_PART_VIEWS can point at another set, such as one written from an earlier
-# partition stage.
-TOP_PART_VIEWS ?= $(PART_VIEW_DIR)
+# are timed in synthesis. The views default to the routed partition's
+# hand-off, whose clock tree paths the top's tree allows for. TOP_PART_VIEWS
+# can point at another set, such as the placed partition's views above, to
+# start the top before the partition is routed.
+TOP_PART_VIEWS ?= $(PART_DIR)/handoff
 TOP_PART_LEF := $(TOP_PART_VIEWS)/$(PART).lef
 TOP_PART_LIB := $(TOP_PART_VIEWS)/$(PART)_slow.lib
 TOP_SCRIPTS := flow/$(TOP)
@@ -92,6 +93,62 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
 
+# clock tree, routing and the final database
+# Hold is repaired at the slow and the fast corner, each with the partition's
+# view of that corner, whose clock tree paths the top's tree allows for.
+TOP_PART_FAST_LIB := $(TOP_PART_VIEWS)/$(PART)_fast.lib
+TOP_FAST_ENV = FAST_LIB_FILES="$(KIT_LIBS_FAST) $(TOP_PART_FAST_LIB)"
+TOP_CTS_INPUTS := $(TOP_DIR)/4_place.odb $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) $(TOP_CONSTRAINTS) \
+  $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_arrival.tcl $(TOP_SCRIPTS)/report_clock.tcl $(TOP_COMMON)
+TOP_ROUTE_INPUTS := $(TOP_DIR)/5_cts.odb $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) $(TOP_CONSTRAINTS) \
+  $(TOP_SCRIPTS)/route.tcl $(TOP_COMMON)
+TOP_FINAL_INPUTS := $(TOP_DIR)/6_route.odb $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON)
+
+$(eval $(call top_content_sum,5_cts,$(TOP_CTS_INPUTS)))
+$(eval $(call top_content_sum,6_route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call top_content_sum,final,$(TOP_FINAL_INPUTS)))
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.sum $(KIT_LIBS_FAST)
+	$(TOP_ENV) $(TOP_FAST_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/5_cts.log $(TOP_SCRIPTS)/cts.tcl
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.sum $(KIT_LIBS_FAST)
+	$(TOP_ENV) $(TOP_FAST_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_route.log $(TOP_SCRIPTS)/route.tcl
+
+.PHONY: top-cts top-route
+top-cts: $(TOP_DIR)/5_cts.odb
+top-route: $(TOP_DIR)/6_route.odb
+
+TOP_FINAL_FILES := $(addprefix $(TOP_DIR)/,final.odb final.def final.v $(foreach corner,slow typical fast,final_$(corner).spef))
+
+$(TOP_FINAL_FILES) &: $(TOP_DIR)/final.sum
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/final.log $(TOP_SCRIPTS)/final.tcl
+
+# the netlist that the flow placed, under the name that sign-off reads
+$(TOP_DIR)/synth.v: $(TOP_DIR)/1_synth.v
+	@cmp -s $< $@ || cp $< $@
+
+# GDS, with the kit's cells and the partition's own GDS merged into the
+# routed DEF
+TOP_PART_GDS ?= $(TOP_PART_VIEWS)/$(PART).gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_PART_GDS) flow/common/stream.py
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_PART_LEF)" \
+	  CELL_GDS="$(CELL_GDS) $(TOP_PART_GDS)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	  $(LAYOUT_PYTHON) flow/common/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $< $@ \
+	  > $(TOP_DIR)/logs/stream.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/stream.log; exit 1; }
+
+.PHONY: top-final top-gds
+top-final: $(TOP_FINAL_FILES) $(TOP_DIR)/synth.v
+top-gds: $(TOP_DIR)/final.gds
+
+# clock skew and insertion of the final top, per corner
+.PHONY: top-report-clock
+top-report-clock: $(TOP_DIR)/reports/clock_final.rpt
+
+$(TOP_DIR)/reports/clock_final.rpt: $(TOP_DIR)/final.odb $(TOP_SCRIPTS)/report_clock.tcl $(TOP_SCRIPTS)/clock_arrival.tcl
+	$(TOP_ENV) $(TOP_FAST_ENV) STAGE=final $(PNR_RUN) -log $(TOP_DIR)/logs/report_clock_final.log \
+	  $(TOP_SCRIPTS)/report_clock_final.tcl
+
 # timing of the placed top in each mode
 .PHONY: top-report-place
 top-report-place: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/4_place_$(mode).rpt)
@@ -100,7 +157,22 @@ $(TOP_DIR)/reports/4_place_%.rpt: $(TOP_DIR)/4_place.odb constraints/$(TOP)/%.sd
 	$(TOP_ENV) STAGE=4_place MODE=$* MODE_SDC=constraints/$(TOP)/$*.sdc \
 	  $(PNR_RUN) -log $(TOP_DIR)/logs/report_4_place_$*.log flow/common/report_timing.tcl
 
-# layout picture
+# timing of the routed top in each mode, extracted, at the slow and fast corners
+.PHONY: top-report-route
+top-report-route: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/6_route_$(mode).rpt)
+
+$(TOP_DIR)/reports/6_route_%.rpt: $(TOP_DIR)/6_route.odb constraints/$(TOP)/%.sdc $(TOP_CONSTRAINTS) flow/common/report_timing.tcl
+	$(TOP_ENV) $(TOP_FAST_ENV) STAGE=6_route MODE=$* MODE_SDC=constraints/$(TOP)/$*.sdc \
+	  $(PNR_RUN) -log $(TOP_DIR)/logs/report_6_route_$*.log flow/common/report_timing.tcl
+
+# layout pictures
+TOP_ROUTED_PICTURE := doc/images/$(TOP)_routed.png
+.PHONY: top-picture-routed
+top-picture-routed: $(TOP_DIR)/final.def
+	@mkdir -p $(dir $(TOP_ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) STAGE=final PICTURE=$(TOP_ROUTED_PICTURE) PICTURE_RESOLUTION=0.75 \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
+
 TOP_PICTURE := doc/images/$(TOP)_placed.png
 .PHONY: top-picture
 top-picture: $(TOP_DIR)/4_place.odb

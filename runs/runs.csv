@@ -10,3 +10,9 @@ p04-route-straps-centred,route,,,,0,1187,13574,"SRAM M5 straps 1.4 um from both 
 p04-route-r0-shift,route,22.9,0.0,8.7,0,196,13574,"R0 SRAMs half an M5 pitch off the track grid; extracted, every mode, slow and fast corners"
 p05-keepout-2um,route,,,,0,46,13574,"SRAM keep-out 2.16 um on the pin side; 16 nm slivers between back-to-back SRAMs; timing not extracted"
 p05-sram-abutment,route,76.2,0.0,6.1,0,6,13574,"newer RTL; back-to-back SRAMs abut; 6 violations at two pins of bank 5; extracted, every mode, slow and fast corners"
+p06-sram-pin-edge,final,81.9,0.0,7.5,0,0,13574,"V4 blocked inside the SRAM pin edge at the supply stripes; GDS; whole sign-off run: clocks fail, clock slew 84.0 ps at the typical corner on the leaves that carry SRAM clock pins"
+t04-top-first-route,route,-36.7,-451.0,2.3,0,,126561,"top; first clock tree on the routed partition's views; density 0.65; 7,340 crosstalk buffers and 7,646 hold buffers in the spine; detailed route stopped at 30 to 120 violations; timing at global route"
+t05-top-handoff-views,route,0.0,0.0,10.3,0,2873,126561,"top; partition hand-off views; crosstalk buffering off; 6,063 hold buffers; 2,504 of the violations are end-block rails against the partitions' abstract; timing at global route"
+t06-top-routed,final,-537.3,-2080.0,9.5,0,0,126561,"top; rows clear of the partitions; GDS; sign-off slack and electrical fail on scan_en (shift, SS) and test_mode slew; func SS +58.3 ps"
+t07-top-test-controls,final,45.7,0.0,10.3,0,0,126561,"top; scan_en and test_mode repaired behind the tree; sign-off placement, grid, electrical, slack and routing pass; 5,832 hold buffers"
+p07-eco-sram-leaf-drivers,final,82.2,0.0,7.5,0,0,13574,"ECO: SRAM leaf drivers BUFx16f; whole sign-off run: clocks pass, open only on the constant_output row of structure"

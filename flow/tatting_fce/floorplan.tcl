@@ -72,13 +72,15 @@ puts "partitions: [dict size $partitions] placed, $off_grid off the grid or the 
 
 # rows and taps
 # Row pieces in the channels are dropped, so the channels carry wires only
-# and the column logic stays on the spine.
+# and the column logic stays on the spine. The partitions' abstract blocks
+# every layer up to its edge, so the end blocks' rows stop short of it, or
+# their M1 and M2 rails would touch the blockage at every row.
 tapcell \
   -distance $tap_distance \
   -row_min_width [expr {$channel_width + 1.0}] \
   -tapcell_master $tap_master \
   -endcap_master $tap_master \
-  -halo_width_x 0 \
+  -halo_width_x $row_side_gap \
   -halo_width_y $row_height
 
 # reserved M6 bands

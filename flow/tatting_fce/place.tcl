@@ -4,8 +4,9 @@ source flow/$design/settings.tcl
 read_stage 3_pdn
 read_constraints
 source flow/$design/partitions.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+tool_settings top_repair
 
 # strips held for the port buffers
 # The placer pushes cells that start over a partition out to the nearest free
@@ -33,12 +34,12 @@ foreach strip $strips {
 # port buffers and electrical repair
 # Each buffer starts at its port, so the outer ports' buffers are legalized
 # into the strip between the port and its partition pin. scan_en is held in
-# the functional constraints, so it gets its port buffer by hand, and
-# repair_design -case_ports then builds its tree.
+# the functional constraints, so it gets its port buffer by hand, and the
+# repair is told to buffer ports under case analysis, which builds its tree.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer_cell
 insert_buffer -net scan_en -buffer_cell $port_buffer_cell -buffer_name scan_en_port_buffer -net_name scan_en_buffered
-repair_design -case_ports
+repair_design {*}[tool_options port_repair]
 detailed_placement
 check_placement -verbose
 global_connect

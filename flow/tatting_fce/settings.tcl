@@ -15,6 +15,7 @@ set grid_step_x 0.432
 set row_height 0.27
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set row_side_gap 0.216
 
 # The partitions keep the middle third of every 6.48 um of M6 free, counted
 # from their own lower edge. The pattern is symmetric within a period, so it
@@ -54,5 +55,70 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # placement
-set place_density 0.75
+# At 0.75 the column logic bunched up east of the channels, and 22 to 33
+# horizontal gcell edges of the spine overflowed there (run t04).
+set place_density 0.65
 set port_buffer_cell BUFx3_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_sink_slew 60
+set clock_pin_name clk
+set small_clock_buffer BUFx4_ASAP7_75t_L
+set axi_clock_mux u_clock_reset.u_test_clock_mux.u_mux
+set axi_clock_mux_input A1
+set divider_register {u_clock_reset.divider*}
+set divider_inverter INVx4_ASAP7_75t_L
+set divider_side_buffer BUFx2_ASAP7_75t_R
+set divider_search 120
+set partition_tap_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+set partition_lead 18
+set partition_lead_tolerance 6
+
+# layout tool settings that a flow without the tool leaves out
+if {[info commands tool_settings] eq ""} {
+  proc tool_settings {step} {}
+}
+
+# scan enable and test mode behind the tree
+# The functional constraints hold scan_en and test_mode by case analysis, and
+# the repair then leaves their trees unbuffered and untimed. In run t06 that
+# left 0.54 ns edges at the partitions' test_mode pins and a chain of small
+# inverters 2.5 ns long on scan_en. test_mode is freed for the slew repair
+# alone. scan_en is freed for the timing repair too, so that the shift paths
+# get hold padding with the functional ones. Its setup is then timed from its
+# functional input delay over three clk periods, which is tighter than the
+# shift mode's 2 ns over 5 ns, and its hold check stays on the same edge. The
+# few AXI registers, whose clock period is twice as long, are left to hold
+# repair, since a multicycle count there would move their hold check too.
+set test_mode_register u_test.u_test_mode_sync.sync_out*
+set scan_enable_cycles 3
+proc free_test_mode {} {
+  unset_case_analysis [get_pins -of_objects [get_cells $::test_mode_register] -filter "direction == output"]
+}
+proc free_scan_enable {} {
+  set scan_enable [get_ports scan_en]
+  set clk [get_clocks clk]
+  unset_case_analysis $scan_enable
+  set_multicycle_path -setup $::scan_enable_cycles -from $scan_enable -to $clk
+  set_multicycle_path -hold [expr {$::scan_enable_cycles - 1}] -from $scan_enable -to $clk
+  set_false_path -setup -from $scan_enable -to [get_clocks axi_clk]
+}
+
+# Repair behind the tree keeps 20 ps of setup for the routed wires and 5 ps
+# of hold for the change from global routes to extracted wires.
+set setup_margin 20
+set hold_margin 5
+
+# routing
+set route_setup_margin 10
+set route_time_limit 2400
+set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# final stage
+set physical_cells {TAPCELL_ASAP7_75t_R FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+set spef_corners {slow typical fast}
