@@ -34,7 +34,7 @@ step() {
 # function checks, beside the flow
 (
     step function_partition signoff_step build/ci/function_partition signoff/fce_partition.toml --only lock,design,bench,mutants
-    step function_top signoff_step build/ci/function_top signoff/tatting_fce.toml --only lock,design,bench
+    step function_top signoff_step build/ci/function_top signoff/tatting_fce.toml --only lock,design,bench,coverage
 ) &
 function_jobs=$!
 
@@ -44,7 +44,7 @@ step flow_partition make ci-flow
 step floorplan_targets make check-placed
 step equiv_partition make equiv-partition
 step early_partition signoff_step build/ci/early_partition signoff/fce_partition.toml --early build/fce_partition/4_place.def
-step synth_top make synth-top TOP_PART_VIEWS=build/fce_partition/views
+step synth_top make partition-views synth-top TOP_PART_VIEWS=build/fce_partition/views
 step early_top signoff_step build/ci/early_top signoff/tatting_fce.toml --early build/tatting_fce/1_synth.v -D partition_views=build/fce_partition/views
 
 wait "$function_jobs"

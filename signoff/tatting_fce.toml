@@ -1,5 +1,7 @@
 include = "signoff/tatting_fce.limits.toml"
 design = "designs/tatting_fce.json"
+# the top's DRC and clock checks outran the default time-outs (run t07)
+patience = 4
 
 # the routed partition's hand-off views; CI's early run points at the placed
 # partition's views with -D partition_views=build/fce_partition/views
