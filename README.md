@@ -83,11 +83,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the function checks of both levels (lock, design, bench, mutants),
+It runs the function checks of both levels (lock, design, bench, mutants and
+coverage),
 the partition's flow through global placement with its floorplan and scan
 target check, the equivalence check of that netlist, the top's synthesis,
 and early sign-off of both levels, and ends with a count of passed and
-failed steps.
+failed steps. On commit 5b484ea, in a clean clone with an empty home folder,
+it gave 9 passed, 0 failed in about 17 minutes.
 
 Other targets:
 
