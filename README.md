@@ -57,10 +57,15 @@ Closed:
 
 Open:
 
-- The partition's last whole run gave SIGNOFF FAIL on two items that were
-  resolved after it (a stale pending row for coverage, and the constant
-  upper byte of a configuration read, now an allowed constant output whose
-  structure check passes alone). The whole run was not repeated.
+- The partition's last complete whole run gave SIGNOFF FAIL on two items
+  that were resolved after it (a stale pending row for coverage, and the
+  constant upper byte of a configuration read, now an allowed constant
+  output). A second whole run on the same database passed, within 27
+  minutes, lock, placement, grid, design, size, structure, equiv, LVS,
+  macros, crossings, coverage, rtl, bench, electrical, parasitics, routing,
+  corners, slack, DRC, exceptions, constrained, clocks and sdc, and had not
+  yet reached power, IR drop, gatesim, mutants, goals and record when the
+  session ended, so the partition has no SIGNOFF PASS yet.
 - The top's DRC and clock checks did not finish within their time, so the
   top has no whole sign-off run. The DRC run stopped at 87,718 raw markers,
   mostly via enclosure, whose class against a stock block is not known.
