@@ -186,3 +186,47 @@ top-report-congestion: $(TOP_DIR)/reports/4_place_route.log
 
 $(TOP_DIR)/reports/4_place_route.log: $(TOP_DIR)/4_place.odb flow/common/report_congestion.tcl
 	$(TOP_ENV) STAGE=4_place $(PNR_RUN) -log $@ flow/common/report_congestion.tcl > /dev/null
+
+# hand-off views of the final top: GDS with the partitions merged, LEF,
+# Liberty per corner, netlist, SPEF per corner and SDC per mode
+# Each timing view is written in a session that holds only its corner's
+# Liberty and the partitions' view of that corner.
+TOP_HANDOFF_DIR := $(TOP_DIR)/handoff
+TOP_VIEW_INPUTS := $(TOP_DIR)/final.odb $(TOP_SCRIPTS)/views.tcl flow/common/setup.tcl
+TOP_HANDOFF_VIEWS := $(addprefix $(TOP_HANDOFF_DIR)/$(TOP),.gds .lef .v \
+  $(foreach corner,$(FINAL_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(TOP_MODES),_$(mode).sdc))
+
+$(TOP_HANDOFF_DIR)/$(TOP).gds: $(TOP_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF_DIR)/$(TOP).v: $(TOP_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF_DIR)/$(TOP)_%.spef: $(TOP_DIR)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF_DIR)/$(TOP).lef: $(TOP_VIEW_INPUTS)
+	@mkdir -p $(@D)
+	$(TOP_ENV) VIEW=lef VIEW_DIR=$(TOP_HANDOFF_DIR) \
+	  $(PNR_RUN) -log $(TOP_DIR)/logs/handoff_lef.log $(TOP_SCRIPTS)/views.tcl
+
+define top_handoff_lib
+$(TOP_HANDOFF_DIR)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(TOP_DIR)/final_$(1).spef $(call corner_libs,$(1)) \
+  $(TOP_PART_VIEWS)/$(PART)_$(1).lib
+	@mkdir -p $$(@D)
+	$$(TOP_ENV) LIB_FILES="$(call corner_libs,$(1)) $(TOP_PART_VIEWS)/$(PART)_$(1).lib" VIEW=$(1) \
+	  VIEW_DIR=$(TOP_HANDOFF_DIR) VIEW_SPEF=$(TOP_DIR)/final_$(1).spef \
+	  $$(PNR_RUN) -log $(TOP_DIR)/logs/handoff_$(1).log $(TOP_SCRIPTS)/views.tcl
+endef
+$(foreach corner,$(FINAL_CORNERS),$(eval $(call top_handoff_lib,$(corner))))
+
+$(TOP_HANDOFF_DIR)/$(TOP)_%.sdc: $(TOP_VIEW_INPUTS) $(TOP_CONSTRAINTS)
+	@mkdir -p $(@D)
+	$(TOP_ENV) VIEW=sdc VIEW_DIR=$(TOP_HANDOFF_DIR) MODE=$* MODE_SDC=constraints/$(TOP)/$*.sdc \
+	  $(PNR_RUN) -log $(TOP_DIR)/logs/handoff_$*_sdc.log $(TOP_SCRIPTS)/views.tcl
+
+.PHONY: handoff-top
+handoff-top: $(TOP_HANDOFF_VIEWS)
