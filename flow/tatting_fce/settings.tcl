@@ -36,7 +36,11 @@ set scan_chains 4
 set first_top_chain 32
 set plain_patterns {u_tap.* u_test.*}
 set lockup_master DLLx1_ASAP7_75t_R
-set scan_bin_width 5.0
+# Each chain runs through bins of this width in x, up one and down the next.
+# Bins of 5 um left 11,392 um between consecutive flops in run t07, and scan
+# took 4.73% of the routed top's wirelength. Ordered the same way from the
+# flops' placed positions of run t07, bins of 1.5 um give about 7,300 um.
+set scan_bin_width 1.5
 
 # power grid
 set rail_width 0.018
