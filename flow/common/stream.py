@@ -45,5 +45,8 @@ print(f"stream: {len(placed_masters)} masters, without layout: {' '.join(empty) 
 if unexpected:
     sys.exit(f"stream: no layout for {' '.join(unexpected)}")
 
-layout.write(gds_out)
+# no date in the library header, so that the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_out, save_options)
 print(f"stream: {gds_out} written")
