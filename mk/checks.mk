@@ -16,7 +16,8 @@ PART_CHECK_NETLIST ?= $(BUILT)/$(PART_DIR)/$(PART_CHECK_STAGE).v
 PART_CHECK_DATABASE ?= $(BUILT)/$(PART_DIR)/$(PART_CHECK_STAGE).odb
 TOP_CHECK_DEF ?= $(BUILT)/$(TOP_DIR)/$(TOP_CHECK_STAGE).def
 TOP_CHECK_NETLIST ?= $(BUILT)/$(TOP_DIR)/$(TOP_CHECK_STAGE).v
-PART_CHECK_LEF ?= $(BUILT)/$(PART_VIEW_DIR)/$(PART).lef
+# the partition's abstract that the top was built with
+PART_CHECK_LEF ?= $(BUILT)/$(TOP_PART_LEF)
 
 # parasitics of the final stage, one file a corner and level
 CHECK_CORNERS := slow fast
