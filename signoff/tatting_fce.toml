@@ -81,6 +81,13 @@ scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 test reset: it clears the TAP asynchronously and resets the status synchronizer, and is released while TMS is held high, so the TAP stays in Test-Logic-Reset for the edge that follows"
 
+# constant bits of the partitions' configuration reads
+[[crossing]]
+scheme = "static"
+from = ["u_partition*.cfg_rdata[24]", "u_partition*.cfg_rdata[25]", "u_partition*.cfg_rdata[26]", "u_partition*.cfg_rdata[27]", "u_partition*.cfg_rdata[28]", "u_partition*.cfg_rdata[29]", "u_partition*.cfg_rdata[30]", "u_partition*.cfg_rdata[31]"]
+to = ["u_column*.rsp_data"]
+reason = "the partition's configuration block drives cfg_rdata[31:24] constant 0 (an allowed constant output at the partition's level), so its timing view has no arc on those pins and the column's response register takes a static 0"
+
 [power]
 mode = "func"
 workload = "test=workload"
