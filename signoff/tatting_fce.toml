@@ -91,67 +91,68 @@ reason = "the partition's configuration block drives cfg_rdata[31:24] constant 0
 [power]
 mode = "func"
 workload = "test=workload"
-# three feed points on the M9 strap under each bump, as the power grid script
-# flow/tatting_fce/pdn.tcl writes them for the current die
+# three feed points on the M9 strap under each bump, copied from the list that
+# the power grid script flow/tatting_fce/pdn.tcl writes for the current die
+# (reports/bump_sources.toml of the top's build)
 sources.VDD = [
-  ["M9", 17.572, 12.420], ["M9", 17.572, 18.420], ["M9", 17.572, 24.420],
-  ["M9", 17.572, 112.420], ["M9", 17.572, 118.420], ["M9", 17.572, 124.420],
-  ["M9", 67.572, 62.420], ["M9", 67.572, 68.420], ["M9", 67.572, 74.420],
-  ["M9", 67.572, 162.420], ["M9", 67.572, 168.420], ["M9", 67.572, 174.420],
-  ["M9", 117.572, 12.420], ["M9", 117.572, 18.420], ["M9", 117.572, 24.420],
-  ["M9", 117.572, 112.420], ["M9", 117.572, 118.420], ["M9", 117.572, 124.420],
-  ["M9", 167.572, 62.420], ["M9", 167.572, 68.420], ["M9", 167.572, 74.420],
-  ["M9", 167.572, 162.420], ["M9", 167.572, 168.420], ["M9", 167.572, 174.420],
-  ["M9", 217.572, 12.420], ["M9", 217.572, 18.420], ["M9", 217.572, 24.420],
-  ["M9", 217.572, 112.420], ["M9", 217.572, 118.420], ["M9", 217.572, 124.420],
-  ["M9", 267.572, 62.420], ["M9", 267.572, 68.420], ["M9", 267.572, 74.420],
-  ["M9", 267.572, 162.420], ["M9", 267.572, 168.420], ["M9", 267.572, 174.420],
-  ["M9", 317.572, 12.420], ["M9", 317.572, 18.420], ["M9", 317.572, 24.420],
-  ["M9", 317.572, 112.420], ["M9", 317.572, 118.420], ["M9", 317.572, 124.420],
-  ["M9", 367.572, 62.420], ["M9", 367.572, 68.420], ["M9", 367.572, 74.420],
-  ["M9", 367.572, 162.420], ["M9", 367.572, 168.420], ["M9", 367.572, 174.420],
-  ["M9", 417.572, 12.420], ["M9", 417.572, 18.420], ["M9", 417.572, 24.420],
-  ["M9", 417.572, 112.420], ["M9", 417.572, 118.420], ["M9", 417.572, 124.420],
-  ["M9", 467.572, 62.420], ["M9", 467.572, 68.420], ["M9", 467.572, 74.420],
-  ["M9", 467.572, 162.420], ["M9", 467.572, 168.420], ["M9", 467.572, 174.420],
-  ["M9", 517.572, 12.420], ["M9", 517.572, 18.420], ["M9", 517.572, 24.420],
-  ["M9", 517.572, 112.420], ["M9", 517.572, 118.420], ["M9", 517.572, 124.420],
-  ["M9", 567.572, 62.420], ["M9", 567.572, 68.420], ["M9", 567.572, 74.420],
-  ["M9", 567.572, 162.420], ["M9", 567.572, 168.420], ["M9", 567.572, 174.420],
-  ["M9", 617.572, 12.420], ["M9", 617.572, 18.420], ["M9", 617.572, 24.420],
-  ["M9", 617.572, 112.420], ["M9", 617.572, 118.420], ["M9", 617.572, 124.420],
-  ["M9", 667.572, 62.420], ["M9", 667.572, 68.420], ["M9", 667.572, 74.420],
-  ["M9", 667.572, 162.420], ["M9", 667.572, 168.420], ["M9", 667.572, 174.420],
+  ["M9", 12.388, 12.420], ["M9", 12.388, 18.420], ["M9", 12.388, 24.420],
+  ["M9", 12.388, 112.420], ["M9", 12.388, 118.420], ["M9", 12.388, 124.420],
+  ["M9", 62.388, 62.420], ["M9", 62.388, 68.420], ["M9", 62.388, 74.420],
+  ["M9", 62.388, 162.420], ["M9", 62.388, 168.420], ["M9", 62.388, 174.420],
+  ["M9", 112.388, 12.420], ["M9", 112.388, 18.420], ["M9", 112.388, 24.420],
+  ["M9", 112.388, 112.420], ["M9", 112.388, 118.420], ["M9", 112.388, 124.420],
+  ["M9", 162.388, 62.420], ["M9", 162.388, 68.420], ["M9", 162.388, 74.420],
+  ["M9", 162.388, 162.420], ["M9", 162.388, 168.420], ["M9", 162.388, 174.420],
+  ["M9", 212.388, 12.420], ["M9", 212.388, 18.420], ["M9", 212.388, 24.420],
+  ["M9", 212.388, 112.420], ["M9", 212.388, 118.420], ["M9", 212.388, 124.420],
+  ["M9", 262.388, 62.420], ["M9", 262.388, 68.420], ["M9", 262.388, 74.420],
+  ["M9", 262.388, 162.420], ["M9", 262.388, 168.420], ["M9", 262.388, 174.420],
+  ["M9", 312.388, 12.420], ["M9", 312.388, 18.420], ["M9", 312.388, 24.420],
+  ["M9", 312.388, 112.420], ["M9", 312.388, 118.420], ["M9", 312.388, 124.420],
+  ["M9", 362.388, 62.420], ["M9", 362.388, 68.420], ["M9", 362.388, 74.420],
+  ["M9", 362.388, 162.420], ["M9", 362.388, 168.420], ["M9", 362.388, 174.420],
+  ["M9", 412.388, 12.420], ["M9", 412.388, 18.420], ["M9", 412.388, 24.420],
+  ["M9", 412.388, 112.420], ["M9", 412.388, 118.420], ["M9", 412.388, 124.420],
+  ["M9", 462.388, 62.420], ["M9", 462.388, 68.420], ["M9", 462.388, 74.420],
+  ["M9", 462.388, 162.420], ["M9", 462.388, 168.420], ["M9", 462.388, 174.420],
+  ["M9", 512.388, 12.420], ["M9", 512.388, 18.420], ["M9", 512.388, 24.420],
+  ["M9", 512.388, 112.420], ["M9", 512.388, 118.420], ["M9", 512.388, 124.420],
+  ["M9", 562.388, 62.420], ["M9", 562.388, 68.420], ["M9", 562.388, 74.420],
+  ["M9", 562.388, 162.420], ["M9", 562.388, 168.420], ["M9", 562.388, 174.420],
+  ["M9", 612.388, 12.420], ["M9", 612.388, 18.420], ["M9", 612.388, 24.420],
+  ["M9", 612.388, 112.420], ["M9", 612.388, 118.420], ["M9", 612.388, 124.420],
+  ["M9", 662.388, 62.420], ["M9", 662.388, 68.420], ["M9", 662.388, 74.420],
+  ["M9", 662.388, 162.420], ["M9", 662.388, 168.420], ["M9", 662.388, 174.420]
 ]
 sources.VSS = [
-  ["M9", 20.172, 62.420], ["M9", 20.172, 68.420], ["M9", 20.172, 74.420],
-  ["M9", 20.172, 162.420], ["M9", 20.172, 168.420], ["M9", 20.172, 174.420],
-  ["M9", 70.172, 12.420], ["M9", 70.172, 18.420], ["M9", 70.172, 24.420],
-  ["M9", 70.172, 112.420], ["M9", 70.172, 118.420], ["M9", 70.172, 124.420],
-  ["M9", 120.172, 62.420], ["M9", 120.172, 68.420], ["M9", 120.172, 74.420],
-  ["M9", 120.172, 162.420], ["M9", 120.172, 168.420], ["M9", 120.172, 174.420],
-  ["M9", 170.172, 12.420], ["M9", 170.172, 18.420], ["M9", 170.172, 24.420],
-  ["M9", 170.172, 112.420], ["M9", 170.172, 118.420], ["M9", 170.172, 124.420],
-  ["M9", 220.172, 62.420], ["M9", 220.172, 68.420], ["M9", 220.172, 74.420],
-  ["M9", 220.172, 162.420], ["M9", 220.172, 168.420], ["M9", 220.172, 174.420],
-  ["M9", 270.172, 12.420], ["M9", 270.172, 18.420], ["M9", 270.172, 24.420],
-  ["M9", 270.172, 112.420], ["M9", 270.172, 118.420], ["M9", 270.172, 124.420],
-  ["M9", 320.172, 62.420], ["M9", 320.172, 68.420], ["M9", 320.172, 74.420],
-  ["M9", 320.172, 162.420], ["M9", 320.172, 168.420], ["M9", 320.172, 174.420],
-  ["M9", 370.172, 12.420], ["M9", 370.172, 18.420], ["M9", 370.172, 24.420],
-  ["M9", 370.172, 112.420], ["M9", 370.172, 118.420], ["M9", 370.172, 124.420],
-  ["M9", 420.172, 62.420], ["M9", 420.172, 68.420], ["M9", 420.172, 74.420],
-  ["M9", 420.172, 162.420], ["M9", 420.172, 168.420], ["M9", 420.172, 174.420],
-  ["M9", 470.172, 12.420], ["M9", 470.172, 18.420], ["M9", 470.172, 24.420],
-  ["M9", 470.172, 112.420], ["M9", 470.172, 118.420], ["M9", 470.172, 124.420],
-  ["M9", 520.172, 62.420], ["M9", 520.172, 68.420], ["M9", 520.172, 74.420],
-  ["M9", 520.172, 162.420], ["M9", 520.172, 168.420], ["M9", 520.172, 174.420],
-  ["M9", 570.172, 12.420], ["M9", 570.172, 18.420], ["M9", 570.172, 24.420],
-  ["M9", 570.172, 112.420], ["M9", 570.172, 118.420], ["M9", 570.172, 124.420],
-  ["M9", 620.172, 62.420], ["M9", 620.172, 68.420], ["M9", 620.172, 74.420],
-  ["M9", 620.172, 162.420], ["M9", 620.172, 168.420], ["M9", 620.172, 174.420],
-  ["M9", 670.172, 12.420], ["M9", 670.172, 18.420], ["M9", 670.172, 24.420],
-  ["M9", 670.172, 112.420], ["M9", 670.172, 118.420], ["M9", 670.172, 124.420],
+  ["M9", 14.988, 62.420], ["M9", 14.988, 68.420], ["M9", 14.988, 74.420],
+  ["M9", 14.988, 162.420], ["M9", 14.988, 168.420], ["M9", 14.988, 174.420],
+  ["M9", 64.988, 12.420], ["M9", 64.988, 18.420], ["M9", 64.988, 24.420],
+  ["M9", 64.988, 112.420], ["M9", 64.988, 118.420], ["M9", 64.988, 124.420],
+  ["M9", 114.988, 62.420], ["M9", 114.988, 68.420], ["M9", 114.988, 74.420],
+  ["M9", 114.988, 162.420], ["M9", 114.988, 168.420], ["M9", 114.988, 174.420],
+  ["M9", 164.988, 12.420], ["M9", 164.988, 18.420], ["M9", 164.988, 24.420],
+  ["M9", 164.988, 112.420], ["M9", 164.988, 118.420], ["M9", 164.988, 124.420],
+  ["M9", 214.988, 62.420], ["M9", 214.988, 68.420], ["M9", 214.988, 74.420],
+  ["M9", 214.988, 162.420], ["M9", 214.988, 168.420], ["M9", 214.988, 174.420],
+  ["M9", 264.988, 12.420], ["M9", 264.988, 18.420], ["M9", 264.988, 24.420],
+  ["M9", 264.988, 112.420], ["M9", 264.988, 118.420], ["M9", 264.988, 124.420],
+  ["M9", 314.988, 62.420], ["M9", 314.988, 68.420], ["M9", 314.988, 74.420],
+  ["M9", 314.988, 162.420], ["M9", 314.988, 168.420], ["M9", 314.988, 174.420],
+  ["M9", 364.988, 12.420], ["M9", 364.988, 18.420], ["M9", 364.988, 24.420],
+  ["M9", 364.988, 112.420], ["M9", 364.988, 118.420], ["M9", 364.988, 124.420],
+  ["M9", 414.988, 62.420], ["M9", 414.988, 68.420], ["M9", 414.988, 74.420],
+  ["M9", 414.988, 162.420], ["M9", 414.988, 168.420], ["M9", 414.988, 174.420],
+  ["M9", 464.988, 12.420], ["M9", 464.988, 18.420], ["M9", 464.988, 24.420],
+  ["M9", 464.988, 112.420], ["M9", 464.988, 118.420], ["M9", 464.988, 124.420],
+  ["M9", 514.988, 62.420], ["M9", 514.988, 68.420], ["M9", 514.988, 74.420],
+  ["M9", 514.988, 162.420], ["M9", 514.988, 168.420], ["M9", 514.988, 174.420],
+  ["M9", 564.988, 12.420], ["M9", 564.988, 18.420], ["M9", 564.988, 24.420],
+  ["M9", 564.988, 112.420], ["M9", 564.988, 118.420], ["M9", 564.988, 124.420],
+  ["M9", 614.988, 62.420], ["M9", 614.988, 68.420], ["M9", 614.988, 74.420],
+  ["M9", 614.988, 162.420], ["M9", 614.988, 168.420], ["M9", 614.988, 174.420],
+  ["M9", 664.988, 12.420], ["M9", 664.988, 18.420], ["M9", 664.988, 24.420],
+  ["M9", 664.988, 112.420], ["M9", 664.988, 118.420], ["M9", 664.988, 124.420]
 ]
 
 # a stuck bit in every SRAM model, so that BIST's fail path and the status
