@@ -271,8 +271,10 @@ def read_report(path):
         raise CheckError(f"{path}: {error}")
     figures = dict(report.get("figures", {}))
     checks = report.get("checks", {})
+    # a check's figures carry their value in a record, the run's own are plain numbers
     for name in ("power", "ir"):
-        figures.update(checks.get(name, {}).get("figures", {}))
+        for key, figure in checks.get(name, {}).get("figures", {}).items():
+            figures[key] = figure["value"] if isinstance(figure, dict) else figure
     if "power_mw" not in figures or "ir_drop_pct" not in figures:
         raise CheckError(f"{path} gives no power_mw or ir_drop_pct; the power and ir checks have not run")
     rails = {}
