@@ -13,3 +13,18 @@ fce_partition,setup_slack_ns,0.082229
 fce_partition,synth_cells,34842
 fce_partition,timed_endpoints,87248
 fce_partition,wire_length_um,315000
+tatting_fce,bench_descriptors_per_cycle,2.407
+tatting_fce,bench_latency_cycles,9
+tatting_fce,cell_area_um2,4381.13
+tatting_fce,core_area_um2,125669
+tatting_fce,die_area_um2,126561
+tatting_fce,excepted_endpoints,1864
+tatting_fce,exceptions,13
+tatting_fce,hold_slack_ns,0.007501
+tatting_fce,max_delays_ns,10.943
+tatting_fce,period_ns,0.943
+tatting_fce,power_mw,547.087
+tatting_fce,setup_slack_ns,0.045388
+tatting_fce,synth_cells,21334
+tatting_fce,timed_endpoints,65999
+tatting_fce,wire_length_um,276910
