@@ -71,10 +71,26 @@ To size the remedy, the same analysis was run on the floorplan's grid with
 the partitions' power alone (the top's own 13 mW left out), once on this
 build's grid and once on a trial grid with M8 and M9 straps of 2.0 um (the
 layers' maximum width) every 6.25 um in place of 1.6 um every 25 um. It
-gave 13.8% for the present grid, close to the sign-off figure, and 6.5%
-for the trial grid. The trial grid was not carried further. What remains
-lies in the M6 between the M7 straps and the middle of each partition pin,
-and in the M7 over the partitions (10.8 um pitch).
+gave 13.8% for the present grid, close to the sign-off figure, and these
+for trial grids (VDD; none was carried into the flow):
+
+==============================================================  ========
+Trial grid                                                      drop
+==============================================================  ========
+present grid: M8 and M9 1.6 um every 25 um, M7 every 10.8 um    13.8%
+M8 and M9 2.0 um every 6.25 um                                  6.5%
+as above, M7 every 5.4 um                                       5.3%
+M8 and M9 2.0 um every 5 um (0.5 um between the rails),         4.7%
+M7 every 5.4 um
+==============================================================  ========
+
+In the last grid, the 2.7 um of M6 between the nearest M7 via and the
+middle of a partition pin strap carries about 4 mA and accounts for 14 mV
+(2%) of the 33 mV, and the rest lies in the vias, the M7 and the mesh. So
+even the densest mesh that M8 and M9 allow stays well above 1.8% unless the
+partitions take their supply in a different way (pins on M7 straps that the
+top's M8 crosses, say, or top straps landing at the middle of every pin);
+that is a change to both levels and was not made.
 
 Whole sign-off run
 ------------------
