@@ -236,6 +236,14 @@ $(eval $(call mode_report,4_place,))
 $(eval $(call mode_report,5_cts,FAST_LIB_FILES="$(KIT_LIBS_FAST) $(MACRO_LIBS)"))
 $(eval $(call mode_report,6_route,FAST_LIB_FILES="$(KIT_LIBS_FAST) $(MACRO_LIBS)"))
 
+# clock insertion delay and skew of the final partition, per corner
+.PHONY: report-clock
+report-clock: $(PART_DIR)/reports/clock_final.rpt
+
+$(PART_DIR)/reports/clock_final.rpt: $(PART_DIR)/final.odb flow/$(PART)/report_clock.tcl
+	$(FLOW_ENV) FAST_LIB_FILES="$(KIT_LIBS_FAST) $(MACRO_LIBS)" \
+	  $(PNR_RUN) -log $(PART_DIR)/logs/report_clock_final.log flow/$(PART)/report_clock.tcl
+
 # trial global route of the placed partition, for congestion
 .PHONY: report-congestion
 report-congestion: $(PART_DIR)/reports/4_place_route.log

@@ -63,3 +63,14 @@ coverage, lines and branches             99.6%, 99.6%
 
 Two mutants survive, as before: u_egress.beat_done stuck at 1 and
 u_ingress.bank_busy stuck at 0 (listed in the README).
+
+Clock insertion delay and skew of the final partition (``make
+report-clock``, extracted parasitics, ps from the clk port)::
+
+    corner slow
+    group                 sinks      min     mean      max     skew
+    register clock pins    9389    207.4    214.3    231.9     24.4
+    SRAM clock pins          16    218.6    226.5    231.9     13.3
+    corner fast
+    register clock pins    9389    117.8    127.1    139.1     21.3
+    SRAM clock pins          16    130.0    135.8    139.1      9.1
