@@ -99,8 +99,8 @@ coverage),
 the partition's flow through global placement with its floorplan and scan
 target check, the equivalence check of that netlist, the top's synthesis,
 and early sign-off of both levels, and ends with a count of passed and
-failed steps. On commit 5b484ea, in a clean clone with an empty home folder,
-it gave 9 passed, 0 failed in about 17 minutes.
+failed steps. On commit 92abe1e, in a clean clone with an empty home folder,
+it gave 9 passed, 0 failed in about 20 minutes.
 
 Other targets:
 
@@ -110,6 +110,7 @@ Other targets:
 | `make model` | the Murphi models and their failing variants |
 | `make route`, `make eco`, `make handoff-partition` | the partition to its routed database, ECO and hand-off views |
 | `make top-route`, `make top-final`, `make handoff-top` | the top to its routed database, GDS and hand-off views |
+| `make report-clock`, `make top-report-clock` | clock insertion delay and skew of each level, per corner |
 | `make checks`, `make targets`, `make flat-timing` | the project's own checks |
 | `make signoff` | both levels from a clean checkout to GDS, then sign-off and the checks |
 
