@@ -170,7 +170,8 @@ picture: $(PART_DIR)/4_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) STAGE=4_place PICTURE=$(PICTURE) PICTURE_RESOLUTION=0.25 \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(PART_DIR)/logs/picture.log 2>&1
 
-# hand-off views of the final partition
+# hand-off views of the final partition, redone when their inputs' content
+# changes
 # Each timing view is written in a session that holds only its corner's
 # Liberty, so that no view takes another corner's clock-to-output.
 HANDOFF_DIR := $(PART_DIR)/handoff
@@ -193,20 +194,23 @@ $(HANDOFF_DIR)/$(PART)_%.spef: $(PART_DIR)/final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(PART).lef: $(VIEW_INPUTS)
+$(eval $(call content_sum,handoff_lef,$(VIEW_INPUTS)))
+$(HANDOFF_DIR)/$(PART).lef: $(PART_DIR)/handoff_lef.sum
 	@mkdir -p $(@D)
 	$(FLOW_ENV) VIEW=lef VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=final \
 	  $(PNR_RUN) -log $(PART_DIR)/logs/handoff_lef.log flow/$(PART)/views.tcl
 
 define handoff_lib
-$(HANDOFF_DIR)/$(PART)_$(1).lib: $(VIEW_INPUTS) $(PART_DIR)/final_$(1).spef $(CORNER_LIBS_$(1))
+$$(eval $$(call content_sum,handoff_$(1),$(VIEW_INPUTS) $(PART_DIR)/final_$(1).spef $(CORNER_LIBS_$(1))))
+$(HANDOFF_DIR)/$(PART)_$(1).lib: $(PART_DIR)/handoff_$(1).sum
 	@mkdir -p $$(@D)
 	$$(FLOW_ENV) LIB_FILES="$(CORNER_LIBS_$(1)) $(MACRO_LIBS)" VIEW=$(1) VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=final \
 	  VIEW_SPEF=$(PART_DIR)/final_$(1).spef $$(PNR_RUN) -log $(PART_DIR)/logs/handoff_$(1).log flow/$(PART)/views.tcl
 endef
 $(foreach corner,$(FINAL_CORNERS),$(eval $(call handoff_lib,$(corner))))
 
-$(HANDOFF_DIR)/$(PART)_%.sdc: $(VIEW_INPUTS) $(PART_CONSTRAINTS)
+$(eval $(call content_sum,handoff_sdc,$(VIEW_INPUTS) $(PART_CONSTRAINTS)))
+$(HANDOFF_DIR)/$(PART)_%.sdc: $(PART_DIR)/handoff_sdc.sum
 	@mkdir -p $(@D)
 	$(FLOW_ENV) VIEW=sdc VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=final MODE=$* MODE_SDC=constraints/$(PART)/$*.sdc \
 	  $(PNR_RUN) -log $(PART_DIR)/logs/handoff_$*_sdc.log flow/$(PART)/views.tcl

@@ -188,7 +188,8 @@ $(TOP_DIR)/reports/4_place_route.log: $(TOP_DIR)/4_place.odb flow/common/report_
 	$(TOP_ENV) STAGE=4_place $(PNR_RUN) -log $@ flow/common/report_congestion.tcl > /dev/null
 
 # hand-off views of the final top: GDS with the partitions merged, LEF,
-# Liberty per corner, netlist, SPEF per corner and SDC per mode
+# Liberty per corner, netlist, SPEF per corner and SDC per mode, redone when
+# their inputs' content changes
 # Each timing view is written in a session that holds only its corner's
 # Liberty and the partitions' view of that corner.
 TOP_HANDOFF_DIR := $(TOP_DIR)/handoff
@@ -208,14 +209,16 @@ $(TOP_HANDOFF_DIR)/$(TOP)_%.spef: $(TOP_DIR)/final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF_DIR)/$(TOP).lef: $(TOP_VIEW_INPUTS)
+$(eval $(call top_content_sum,handoff_lef,$(TOP_VIEW_INPUTS)))
+$(TOP_HANDOFF_DIR)/$(TOP).lef: $(TOP_DIR)/handoff_lef.sum
 	@mkdir -p $(@D)
 	$(TOP_ENV) VIEW=lef VIEW_DIR=$(TOP_HANDOFF_DIR) \
 	  $(PNR_RUN) -log $(TOP_DIR)/logs/handoff_lef.log $(TOP_SCRIPTS)/views.tcl
 
 define top_handoff_lib
-$(TOP_HANDOFF_DIR)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(TOP_DIR)/final_$(1).spef $(call corner_libs,$(1)) \
-  $(TOP_PART_VIEWS)/$(PART)_$(1).lib
+$$(eval $$(call top_content_sum,handoff_$(1),$(TOP_VIEW_INPUTS) $(TOP_DIR)/final_$(1).spef $(call corner_libs,$(1)) \
+  $(TOP_PART_VIEWS)/$(PART)_$(1).lib))
+$(TOP_HANDOFF_DIR)/$(TOP)_$(1).lib: $(TOP_DIR)/handoff_$(1).sum
 	@mkdir -p $$(@D)
 	$$(TOP_ENV) LIB_FILES="$(call corner_libs,$(1)) $(TOP_PART_VIEWS)/$(PART)_$(1).lib" VIEW=$(1) \
 	  VIEW_DIR=$(TOP_HANDOFF_DIR) VIEW_SPEF=$(TOP_DIR)/final_$(1).spef \
@@ -223,7 +226,8 @@ $(TOP_HANDOFF_DIR)/$(TOP)_$(1).lib: $(TOP_VIEW_INPUTS) $(TOP_DIR)/final_$(1).spe
 endef
 $(foreach corner,$(FINAL_CORNERS),$(eval $(call top_handoff_lib,$(corner))))
 
-$(TOP_HANDOFF_DIR)/$(TOP)_%.sdc: $(TOP_VIEW_INPUTS) $(TOP_CONSTRAINTS)
+$(eval $(call top_content_sum,handoff_sdc,$(TOP_VIEW_INPUTS) $(TOP_CONSTRAINTS)))
+$(TOP_HANDOFF_DIR)/$(TOP)_%.sdc: $(TOP_DIR)/handoff_sdc.sum
 	@mkdir -p $(@D)
 	$(TOP_ENV) VIEW=sdc VIEW_DIR=$(TOP_HANDOFF_DIR) MODE=$* MODE_SDC=constraints/$(TOP)/$*.sdc \
 	  $(PNR_RUN) -log $(TOP_DIR)/logs/handoff_$*_sdc.log $(TOP_SCRIPTS)/views.tcl
