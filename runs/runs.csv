@@ -17,4 +17,4 @@ t06-top-routed,final,-537.3,-2080.0,9.5,0,0,126561,"top; rows clear of the parti
 t07-top-test-controls,final,45.7,0.0,10.3,0,0,126561,"top; scan_en and test_mode repaired behind the tree; sign-off placement, grid, electrical, slack and routing pass; 5,832 hold buffers"
 p07-eco-sram-leaf-drivers,final,82.2,0.0,7.5,0,0,13574,"ECO: SRAM leaf drivers BUFx16f; whole sign-off run: clocks pass, open only on the constant_output row of structure"
 p08-partition-signoff-pass,final,82.2,0.0,7.5,0,0,13574,"clean rebuild of p07, identical DEF, netlist and SPEF; GDS without dates; whole sign-off run: SIGNOFF PASS"
-t08-top-clean-rebuild,final,45.4,0.0,7.5,0,0,126561,"top rebuilt from the sources on the p08 partition; chains stitched in 1.5 um bins (scan wiring 3.98%); 2,452 hold buffers at the global route; whole sign-off run: FAIL on IR drop alone (13.9% VDD, 14.3% VSS)"
+t08-top-clean-rebuild,final,45.4,0.0,7.5,0,0,126561,"top rebuilt from the sources on the p08 partition; chains stitched in 1.5 um bins (scan wiring 3.98%); 2,452 hold buffers at the global route; whole sign-off run: FAIL on IR drop alone (13.9% VDD, 14.3% VSS), OPEN with it listed"

@@ -144,3 +144,9 @@ The IR miss is listed in the open items. Coverage on this run was 99.3% of
 lines and 99.2% of branches, and 29 of 30 mutants were caught (the survivor:
 a bank's busy bit stuck at 0 in the partition's ingress, the same fault as
 the partition's own survivor).
+
+With the IR miss listed in the open items (``signoff/pending``), a second
+whole run on the same build (``-j 10 --record``) gave the same figures and::
+
+    OPEN  ir           0 of 2 items passed
+    SIGNOFF OPEN tatting_fce (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record

@@ -12,8 +12,9 @@ the timestamp and statistics, the record export and the test controller.
 
 The partition `fce_partition` is signed off: its whole sign-off run gave
 SIGNOFF PASS (run p08). The top `tatting_fce` is **not signed off**: its
-whole sign-off run failed on static IR drop alone (run t08). The open items
-are listed below and in `signoff/pending`.
+whole sign-off run failed on static IR drop alone, and with that miss listed
+as open it gives SIGNOFF OPEN (run t08). The open items are listed below and
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,7 +29,7 @@ in `runs/runs.csv`, and the sign-off figures in `runs/signoff.csv`.
 | Throughput per stream | at least 2.25 descriptors a cycle | 2.407 (slowest stream) | met | bench `+test=workload`, sign-off runs p08 and t08 |
 | Latency, beats held by no replay | at most 10 cycles | 9 | met | bench `+test=workload` |
 | Partition, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS: setup +82.2 ps, hold +7.5 ps, clock slew 56.3 ps, IR 0.574% | met | run p08 |
-| Top, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | FAIL on IR drop alone: setup +45.4 ps, hold +7.5 ps, DRC and clocks pass | open | run t08 |
+| Top, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | OPEN, failing on IR drop alone: setup +45.4 ps, hold +7.5 ps, DRC and clocks pass | open | run t08 |
 | Top static IR drop (sign-off limit) | at most 1.8% | 13.9% VDD, 14.3% VSS | open | run t08 |
 | Flat timing across the hierarchy | no negative slack | boundary setup +37.0 ps (func, SS), +889 ps (shift, SS); hold +23.8 ps (FF) | met | `make flat-timing`, t08 |
 | Port budgets | 425 / 380 / 470 / 940 ps, TAP 8 ns, scan 2 ns | set in every mode | met | sign-off `sdc` check, p08 and t08 |
@@ -78,6 +79,9 @@ Open:
   bank count stays at 8, with the reasons given in the specification.
 - Scan mode leaves the tables undefined, so `rst_n` must follow it before
   traffic (specification, Test).
+- `make signoff` has not been run as one command from a clean checkout. Its
+  steps were run one by one on a build from an empty folder (runs p08 and
+  t08).
 - Two mutants survive on the partition (u_ingress.bank_busy stuck at 0;
   u_egress.beat_done stuck at 1) and one at the top (a bank's busy bit stuck
   at 0 in the same logic).
