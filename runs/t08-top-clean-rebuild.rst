@@ -84,10 +84,13 @@ M8 and M9 2.0 um every 5 um (0.5 um between the rails),         4.7%
 M7 every 5.4 um
 ==============================================================  ========
 
-In the last grid, the 2.7 um of M6 between the nearest M7 via and the
+The last grid is a bound, not a grid that can be built: the technology LEF
+wants 1.0 um between M8 (and M9) wires 1 um wide or more, so 2.0 um straps
+can be no closer than every 6.25 um here. In the last grid, the 2.7 um of
+M6 between the nearest M7 via and the
 middle of a partition pin strap carries about 4 mA and accounts for 14 mV
 (2%) of the 33 mV, and the rest lies in the vias, the M7 and the mesh. So
-even the densest mesh that M8 and M9 allow stays well above 1.8% unless the
+even a mesh denser than M8 and M9 allow stays well above 1.8% unless the
 partitions take their supply in a different way (pins on M7 straps that the
 top's M8 crosses, say, or top straps landing at the middle of every pin);
 that is a change to both levels and was not made.
