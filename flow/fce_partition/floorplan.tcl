@@ -49,7 +49,7 @@ set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
 # outline
 # The die is a whole number of band periods high, and its width is a multiple
 # of 0.432 um, the least common multiple of the site width and the M5 pitch.
-set core_needed [expr {$cell_area / $utilization + $sram_area}]
+set core_needed [expr {$cell_area * $routed_growth / $utilization + $sram_area}]
 set die_height_wanted [expr {sqrt($core_needed / $aspect_ratio) + 2 * $die_margin_y}]
 set periods [expr {max(1, round($die_height_wanted / $band_pitch))}]
 set die_height [expr {$periods * $band_pitch}]

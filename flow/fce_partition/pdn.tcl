@@ -22,7 +22,7 @@ proc band_offset {centre} {
   return [expr {$offset - floor($offset / $band_pitch) * $band_pitch}]
 }
 
-define_pdn_grid -name core -pins M6 -starts_with POWER
+define_pdn_grid -name core -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
@@ -54,5 +54,37 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen -failed_via_report $build_dir/reports/pdn_failed_vias.rpt
+
+# supply pins at the top's landing sites
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set sites 0
+foreach {net sig_type first_x} [list VDD POWER $landing_vdd_x VSS GROUND $landing_vss_x] {
+  set supply [$block findNet $net]
+  set port [lindex [$supply getBTerms] 0]
+  if {$port eq ""} {
+    set port [odb::dbBTerm_create $supply $net]
+  }
+  $port setSigType $sig_type
+  $port setIoType INOUT
+  foreach swire [$supply getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m6} {
+        continue
+      }
+      for {set x $first_x} {$x + $landing_width / 2 <= [$wire xMax] / double($dbu)} {set x [expr {$x + $landing_pitch}]} {
+        if {$x - $landing_width / 2 < [$wire xMin] / double($dbu)} {
+          continue
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin $m6 [expr {round(($x - $landing_width / 2) * $dbu)}] [$wire yMin] \
+          [expr {round(($x + $landing_width / 2) * $dbu)}] [$wire yMax]
+        $pin setPlacementStatus FIRM
+        incr sites
+      }
+    }
+  }
+}
+puts "supply pins: $sites landing sites"
 
 save_stage 3_pdn

@@ -1,5 +1,9 @@
 # floorplan
+# Placement, the tree and repair grow the cell area after the scan swap by
+# this factor (run p08: 6,459.6 um2 routed against 5,964.6 um2), and the
+# specification's 54% is measured on the routed partition.
 set utilization 0.54
+set routed_growth 1.083
 set aspect_ratio 2.0
 set die_margin_x 0.432
 set die_margin_y 0.54
@@ -38,6 +42,7 @@ set m5_offset 0.3
 set m6_width 0.288
 set m6_vdd_centre 1.08
 set m6_vss_centre 5.40
+source flow/common/landing.tcl
 set sram_m5_width 0.12
 set sram_m5_pitch 1.536
 set sram_m5_clearance 0.7

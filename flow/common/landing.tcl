@@ -1,0 +1,11 @@
+# landing sites of the top's M7 on the partition's M6 straps
+# The top's M7 straps cross the partition at this lattice, counted from its
+# west edge, and each crossing of an M6 strap by an M7 strap of its own rail
+# is a supply pin of the partition. Mirroring about the x axis leaves the
+# lattice in place, so it serves both rows. The partitions stand 176.256 um
+# apart in the top's rows, 32 lattice pitches, so one lattice of M7 straps
+# across the top's die lands on all eight.
+set landing_pitch 5.508
+set landing_width 0.544
+set landing_vdd_x 1.35
+set landing_vss_x 4.104
