@@ -234,3 +234,27 @@ $(TOP_HANDOFF_DIR)/$(TOP)_%.sdc: $(TOP_DIR)/handoff_sdc.sum
 
 .PHONY: handoff-top
 handoff-top: $(TOP_HANDOFF_VIEWS)
+
+# static drop of the top's grid at the floorplan, with every partition at its
+# own run's power and the bumps fed over their landings
+PLAN_PARTITION_MW ?= 66.76
+.PHONY: top-ir-plan
+top-ir-plan: $(TOP_DIR)/reports/ir_plan.rpt
+
+$(TOP_DIR)/reports/ir_plan.rpt: $(TOP_DIR)/3_pdn.odb $(TOP_SCRIPTS)/ir_plan.tcl $(TOP_PART_LEF)
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(TOP_PART_LEF)" \
+	  PLAN_DEF=$(TOP_DIR)/3_pdn.def PLAN_SOURCES=$(TOP_DIR)/reports/bump_sources.toml \
+	  PARTITION_MW=$(PLAN_PARTITION_MW) PLAN_OUT=$(TOP_DIR)/reports/ir_plan \
+	  openroad -no_init -no_splash -exit -threads 4 $(TOP_SCRIPTS)/ir_plan.tcl > $(TOP_DIR)/logs/ir_plan.log 2>&1
+	grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(TOP_DIR)/logs/ir_plan.log > $@
+	cat $@
+
+# The sign-off configuration includes a copy of the grid's feed points, which
+# must equal the list of the current build.
+SOURCES_COPY := signoff/$(TOP).sources.toml
+.PHONY: top-sources check-top-sources
+top-sources: $(TOP_DIR)/3_pdn.odb
+	cp $(TOP_DIR)/reports/bump_sources.toml $(SOURCES_COPY)
+
+check-top-sources: $(TOP_DIR)/3_pdn.odb
+	cmp $(TOP_DIR)/reports/bump_sources.toml $(SOURCES_COPY)

@@ -1,4 +1,4 @@
-include = "signoff/tatting_fce.limits.toml"
+include = ["signoff/tatting_fce.limits.toml", "signoff/tatting_fce.sources.toml"]
 design = "designs/tatting_fce.json"
 # the top's DRC and clock checks outran the default time-outs (run t07)
 patience = 4
@@ -91,69 +91,7 @@ reason = "the partition's configuration block drives cfg_rdata[31:24] constant 0
 [power]
 mode = "func"
 workload = "test=workload"
-# three feed points on the M9 strap under each bump, copied from the list that
-# the power grid script flow/tatting_fce/pdn.tcl writes for the current die
-# (reports/bump_sources.toml of the top's build)
-sources.VDD = [
-  ["M9", 12.388, 12.420], ["M9", 12.388, 18.420], ["M9", 12.388, 24.420],
-  ["M9", 12.388, 112.420], ["M9", 12.388, 118.420], ["M9", 12.388, 124.420],
-  ["M9", 62.388, 62.420], ["M9", 62.388, 68.420], ["M9", 62.388, 74.420],
-  ["M9", 62.388, 162.420], ["M9", 62.388, 168.420], ["M9", 62.388, 174.420],
-  ["M9", 112.388, 12.420], ["M9", 112.388, 18.420], ["M9", 112.388, 24.420],
-  ["M9", 112.388, 112.420], ["M9", 112.388, 118.420], ["M9", 112.388, 124.420],
-  ["M9", 162.388, 62.420], ["M9", 162.388, 68.420], ["M9", 162.388, 74.420],
-  ["M9", 162.388, 162.420], ["M9", 162.388, 168.420], ["M9", 162.388, 174.420],
-  ["M9", 212.388, 12.420], ["M9", 212.388, 18.420], ["M9", 212.388, 24.420],
-  ["M9", 212.388, 112.420], ["M9", 212.388, 118.420], ["M9", 212.388, 124.420],
-  ["M9", 262.388, 62.420], ["M9", 262.388, 68.420], ["M9", 262.388, 74.420],
-  ["M9", 262.388, 162.420], ["M9", 262.388, 168.420], ["M9", 262.388, 174.420],
-  ["M9", 312.388, 12.420], ["M9", 312.388, 18.420], ["M9", 312.388, 24.420],
-  ["M9", 312.388, 112.420], ["M9", 312.388, 118.420], ["M9", 312.388, 124.420],
-  ["M9", 362.388, 62.420], ["M9", 362.388, 68.420], ["M9", 362.388, 74.420],
-  ["M9", 362.388, 162.420], ["M9", 362.388, 168.420], ["M9", 362.388, 174.420],
-  ["M9", 412.388, 12.420], ["M9", 412.388, 18.420], ["M9", 412.388, 24.420],
-  ["M9", 412.388, 112.420], ["M9", 412.388, 118.420], ["M9", 412.388, 124.420],
-  ["M9", 462.388, 62.420], ["M9", 462.388, 68.420], ["M9", 462.388, 74.420],
-  ["M9", 462.388, 162.420], ["M9", 462.388, 168.420], ["M9", 462.388, 174.420],
-  ["M9", 512.388, 12.420], ["M9", 512.388, 18.420], ["M9", 512.388, 24.420],
-  ["M9", 512.388, 112.420], ["M9", 512.388, 118.420], ["M9", 512.388, 124.420],
-  ["M9", 562.388, 62.420], ["M9", 562.388, 68.420], ["M9", 562.388, 74.420],
-  ["M9", 562.388, 162.420], ["M9", 562.388, 168.420], ["M9", 562.388, 174.420],
-  ["M9", 612.388, 12.420], ["M9", 612.388, 18.420], ["M9", 612.388, 24.420],
-  ["M9", 612.388, 112.420], ["M9", 612.388, 118.420], ["M9", 612.388, 124.420],
-  ["M9", 662.388, 62.420], ["M9", 662.388, 68.420], ["M9", 662.388, 74.420],
-  ["M9", 662.388, 162.420], ["M9", 662.388, 168.420], ["M9", 662.388, 174.420]
-]
-sources.VSS = [
-  ["M9", 14.988, 62.420], ["M9", 14.988, 68.420], ["M9", 14.988, 74.420],
-  ["M9", 14.988, 162.420], ["M9", 14.988, 168.420], ["M9", 14.988, 174.420],
-  ["M9", 64.988, 12.420], ["M9", 64.988, 18.420], ["M9", 64.988, 24.420],
-  ["M9", 64.988, 112.420], ["M9", 64.988, 118.420], ["M9", 64.988, 124.420],
-  ["M9", 114.988, 62.420], ["M9", 114.988, 68.420], ["M9", 114.988, 74.420],
-  ["M9", 114.988, 162.420], ["M9", 114.988, 168.420], ["M9", 114.988, 174.420],
-  ["M9", 164.988, 12.420], ["M9", 164.988, 18.420], ["M9", 164.988, 24.420],
-  ["M9", 164.988, 112.420], ["M9", 164.988, 118.420], ["M9", 164.988, 124.420],
-  ["M9", 214.988, 62.420], ["M9", 214.988, 68.420], ["M9", 214.988, 74.420],
-  ["M9", 214.988, 162.420], ["M9", 214.988, 168.420], ["M9", 214.988, 174.420],
-  ["M9", 264.988, 12.420], ["M9", 264.988, 18.420], ["M9", 264.988, 24.420],
-  ["M9", 264.988, 112.420], ["M9", 264.988, 118.420], ["M9", 264.988, 124.420],
-  ["M9", 314.988, 62.420], ["M9", 314.988, 68.420], ["M9", 314.988, 74.420],
-  ["M9", 314.988, 162.420], ["M9", 314.988, 168.420], ["M9", 314.988, 174.420],
-  ["M9", 364.988, 12.420], ["M9", 364.988, 18.420], ["M9", 364.988, 24.420],
-  ["M9", 364.988, 112.420], ["M9", 364.988, 118.420], ["M9", 364.988, 124.420],
-  ["M9", 414.988, 62.420], ["M9", 414.988, 68.420], ["M9", 414.988, 74.420],
-  ["M9", 414.988, 162.420], ["M9", 414.988, 168.420], ["M9", 414.988, 174.420],
-  ["M9", 464.988, 12.420], ["M9", 464.988, 18.420], ["M9", 464.988, 24.420],
-  ["M9", 464.988, 112.420], ["M9", 464.988, 118.420], ["M9", 464.988, 124.420],
-  ["M9", 514.988, 62.420], ["M9", 514.988, 68.420], ["M9", 514.988, 74.420],
-  ["M9", 514.988, 162.420], ["M9", 514.988, 168.420], ["M9", 514.988, 174.420],
-  ["M9", 564.988, 12.420], ["M9", 564.988, 18.420], ["M9", 564.988, 24.420],
-  ["M9", 564.988, 112.420], ["M9", 564.988, 118.420], ["M9", 564.988, 124.420],
-  ["M9", 614.988, 62.420], ["M9", 614.988, 68.420], ["M9", 614.988, 74.420],
-  ["M9", 614.988, 162.420], ["M9", 614.988, 168.420], ["M9", 614.988, 174.420],
-  ["M9", 664.988, 12.420], ["M9", 664.988, 18.420], ["M9", 664.988, 24.420],
-  ["M9", 664.988, 112.420], ["M9", 664.988, 118.420], ["M9", 664.988, 124.420]
-]
+# feed points over the bump landings: signoff/tatting_fce.sources.toml
 
 # a stuck bit in every SRAM model, so that BIST's fail path and the status
 # synchronizer's reset are exercised

@@ -48,11 +48,16 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m6_width 0.288
-set m7_width 0.544
-set m7_pitch 10.8
-set m8_width 1.6
-set m9_width 1.6
+# M8 and M9 are at their widest (2.0 um) and at the 1.0 um spacing that this
+# width needs, plus a little, so one strap of each rail every 6.25 um: eight
+# a rail between neighbouring bumps.
+set mesh_width 2.0
+set mesh_pitch 6.25
 set bump_pitch 50.0
+set landing_size 23.875
+set landing_clearance 1.1
+set landing_feed_step 2.5
+source flow/common/landing.tcl
 
 # routing
 set signal_layers M2-M7
