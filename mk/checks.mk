@@ -35,7 +35,7 @@ CHECK_LIBS := $(filter %_INVBUF_RVT_SS_nldm_220122.lib %_SEQ_RVT_SS_nldm_220123.
 
 .PHONY: checks checks-bad-inputs scan-description scan-shift scan-shift-partition scan-shift-top \
   four-state bist-netlist flat-timing
-checks: scan-description scan-shift four-state bist-netlist flat-timing targets
+checks: check-top-sources scan-description scan-shift four-state bist-netlist flat-timing targets
 
 # chain and TAP descriptions for product test
 PART_HANDOFF := $(PART_DIR)/handoff
@@ -226,6 +226,8 @@ endef
 
 checks-bad-inputs: $(CHECK_DIR)/scan_partition/response.txt $(TOP_HANDOFF)/scan_chains.txt $(PART_CHECK_LEF) $(CHECK_LIBS)
 	@mkdir -p $(BAD_RUN_DIR)
+	sed '3s/[0-9]\.[0-9]*\]/9.999]/' $(SOURCES_COPY) > $(BAD_RUN_DIR)/sources_moved.toml
+	$(call must_fail,check-top-sources,cmp $(TOP_DIR)/reports/bump_sources.toml $(BAD_RUN_DIR)/sources_moved.toml)
 	$(call must_fail,scan-description,$(PYTHON) scripts/write_scan_description.py --def $(BAD_DEF) \
 	  --lef $(CHECK_LEFS) --lib $(CHECK_LIBS) --out $(BAD_RUN_DIR)/description)
 	$(call must_fail,scan-shift,$(PYTHON) scripts/scan_shift.py check --description tests/cases/scan_chains_unbalanced.txt \

@@ -2,13 +2,19 @@
 ci:
 	bash scripts/ci.sh
 
+# every view of both levels, with the chain and TAP descriptions
+.PHONY: handoff
+handoff: handoff-partition handoff-top scan-description
+
 # every level from a clean checkout to GDS, then sign-off of each, the
 # hand-off views and the project's own checks; the top reads the partition's
 # hand-off views, so it comes second, and -k lets every later step run after
-# a failed sign-off
+# a failed sign-off. The partition's sign-off runs beside the top's layout
+# and sign-off, at 6 and 8 threads.
 .PHONY: signoff signoff-top
+SIGNOFF_TOP_THREADS := 8
 signoff-top: top-final top-gds
-	signoff run signoff/tatting_fce.toml --out build/signoff/tatting_fce -j 4
+	signoff run signoff/tatting_fce.toml --out build/signoff/tatting_fce -j $(SIGNOFF_TOP_THREADS)
 
 signoff:
-	$(MAKE) -k signoff-partition handoff-partition signoff-top handoff-top checks
+	$(MAKE) -k -j 2 signoff-partition signoff-top handoff-top checks
