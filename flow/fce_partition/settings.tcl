@@ -60,6 +60,10 @@ set place_density 0.62
 set port_buffer_cell BUFx3_ASAP7_75t_R
 set scan_chains 4
 set scan_band_height 5.4
+# The greedy order of run p09 took 4.36% of the routed wiring, against 4%;
+# two-opt over stretches of 100 flops shortened that order by 15%.
+set scan_order_window 100
+set scan_order_passes 4
 
 # clock tree
 set sram_clock_pin_names {rclk wclk}
