@@ -18,19 +18,28 @@ the statistics, the record export and the test controller.
 
    * - Level
      - Module
-     - Placed cells (planned)
+     - Placed cells, first estimate
+     - Placed cells, corrected plan
      - Memories
    * - partition
      - ``fce_partition``
      - 28,000
+     - 38,900
      - ``NUM_BANKS`` x ``fakeregfile_128x64`` (1R1W, 128 x 64)
    * - top
      - ``tatting_fce``
      - 17,000 of its own, partitions excluded
+     - 29,700 of its own after routing, partitions excluded
      - none
 
 Placed cells are standard-cell instances after placement, without taps, fill
-and decap. The die holds about 241,000 placed instances and 64 SRAMs.
+and decap. The requirements' figures of 28,000 and 17,000 were estimates made
+before the bank count was fixed. With ``NUM_BANKS`` = 8, which the 64 SRAMs and
+the BIST of 64 macros fix (Bank count), the partition placed about 38,900
+cells (run p06) and the top about 26,500 after placement and 29,700 after the
+tree, hold repair and routing (run t08). The plan is corrected to these
+figures, and nothing was padded or cut to reach them. The die holds about
+341,000 placed instances and 64 SRAMs.
 
 The ports, registers, record formats and the outcome of colliding requests are
 specified in the Tatting-FCE Interface. This document defines the function,
@@ -837,7 +846,12 @@ following.
        scan clock.
 
 Each partition has four chains, ``scan_in[4p+k]`` to ``scan_out[4p+k]`` for k
-= 0 to 3, stitched in placement order and equal in length within one flop. The
+= 0 to 3, stitched in placement order and equal in length within one flop.
+Each chain takes a vertical strip of the partition, north through its east
+half and back south through its west half, and within a half takes the
+nearest flop band by band. A two-opt pass then reverses any stretch of up to
+100 flops that shortens the chain, which keeps the scan wiring under 4% of
+the partition's routed wiring on the 54% outline. The
 top has four chains (``scan_in[35:32]`` to ``scan_out[35:32]``), none longer
 than a partition chain. Partition chains connect to top ports with no top flop
 between them. A lockup latch (``DLLx1_ASAP7_75t_R``) is inserted wherever a
@@ -906,31 +920,44 @@ east edge, and the top clk port on the south edge at the centre channel.
 Partition
 ---------
 
-Utilization is counted as the area of the standard cells over the core area
-outside the SRAMs. The floorplan script takes the cell area after the scan
-swap, divides it by the specification's 54% and adds the SRAM area to give the
-core it needs. It aims at a 2:1 outline, rounds the die height to a whole
-number of 6.48 um band periods, and sets the width from the area on a 0.432 um
-step, on which both the site grid and the M5 tracks repeat. The core is 0.432
-um inside the die to the east and west and 0.54 um to the north and south.
+Utilization is counted as the area of the standard cells (no taps, fill or
+decap) over the core area outside the SRAMs, on the routed partition. The
+floorplan script takes the cell area after the scan swap, multiplies it by the
+growth that placement, the clock tree and repair gave in run p08 (6,459.6 um2
+routed against 5,964.6 um2 after the swap, a factor of 1.083), divides by the
+specification's 54% and adds the SRAM area to give the core it needs. It
+aims at a 2:1 outline, rounds the die height to a whole number of 6.48 um
+band periods, and sets the width from the area on a 0.432 um step, on which
+both the site grid and the M5 tracks repeat. The core is 0.432 um inside the
+die to the east and west and 0.54 um to the north and south.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - First full-size partition (run p01)
+     - Outline at 54% of the routed cells
    * - cells after the scan swap
      - 5,955 um2 (34,581 synthesized cells, 9,427 registers)
+     - 5,964.6 um2
+   * - cells after routing
+     - 6,459.6 um2 in run p08 (58.3% of that core)
+     - 5,964.6 x 1.083 = 6,459.7 um2
    * - SRAMs
      - 8 x 8.36 x 33.6 um = 2,247 um2
+     - 2,247.2 um2
    * - core needed
      - 5,955 / 0.54 + 2,247 = 13,276 um2
+     - 6,459.7 / 0.54 + 2,247.2 = 14,210 um2
    * - die height
+     - 13 band periods, 84.24 um
      - 13 band periods, 84.24 um
    * - die width
      - 160.704 um
+     - 171.936 um (14,484 um2 of die)
 
-A later RTL gave 161.136 x 84.24 um (run p02), about 1.9 to 1. A height of
+The first outline came from the cell area after the scan swap, and
+placement and repair then added 4.3 points. A height of
 whole band periods, with the band in the middle third of each period, puts the
 bands of the MX copy on the same lattice as those of the R0 copy.
 
@@ -939,8 +966,8 @@ match, prefix, issue and egress sit along it. The SRAMs stand in one row
 across the middle, in four pairs. In each pair the west SRAM is placed MY and
 the east one R0, so that both pin edges face the channel between them, and
 that channel holds the two banks' read-modify-write pipelines next to the SRAM
-pins. The eight SRAMs take 67 um of the 160 um core, which leaves each of the
-four channels 23.2 um. Cutoff, record queue, configuration, statistics and
+pins. The eight SRAMs take 67 um of the 171 um core, which leaves each of the
+four channels 26.0 um. Cutoff, record queue, configuration, statistics and
 BIST sit along the spine edge. The test pins sit in the last 8 um of that edge
 at its east corner, and the clock pins at its middle, for a balanced tree.
 
@@ -949,14 +976,14 @@ at its east corner, and the clock pins at its middle, for a balanced tree.
 
    * - Edge
      - Pins
-     - Pitch over 160 um
+     - Pitch over 171 um
    * - outer
      - 260 descriptor inputs, ``desc_ready``, 60 decision outputs (321)
-     - about 0.5 um
+     - about 0.53 um
    * - spine
      - records 99, configuration 77, statistics 17, time 17, clock and
        reset 2, test 20 (232)
-     - about 0.7 um
+     - about 0.74 um
 
 Pins on the long edges are on M5, so a pitch of 0.5 um is about ten M5 tracks
 a pin. The top's ports of each partition sit on the die edge beside it, so
@@ -991,7 +1018,7 @@ that every partition lands on the site grid and its pins on the top's tracks.
 Every top port needs a port buffer, 2,568 of them for the descriptor and
 decision ports alone (R6). Each partition's 321 outer ports need 321
 ``BUFx2`` cells of 0.27 um width, or 87 um of row, about half of one row
-under a 160 um edge. Hold repair on the descriptor inputs, whose minimum delay
+under a 171 um edge. Hold repair on the descriptor inputs, whose minimum delay
 is 0, can add a few cells a port, so the buffers can need up to four rows
 (about 1.1 um) at 54%. The strip of 16 rows leaves room for that repair and
 for the jog between a die pin and a partition pin. The placer would otherwise
@@ -1012,9 +1039,10 @@ The channels carry only 16 scan wires each and are kept to 16 rows. The end
 blocks are 9.936 um wide, so that no gap between a partition and the die edge
 is wider than 10 um.
 
-The die is then 677.376 x 186.84 um: two end blocks of 9.936 um, four
-partitions of 161.136 um and three channels of 4.32 um across, and two strips
-of 4.32 um, two rows of 84.24 um and the 9.72 um spine from south to north.
+The die is then 720.576 x 186.84 um (134,632 um2): two end blocks of 9.936
+um, four partitions of 171.936 um and three channels of 4.32 um across, and
+two strips of 4.32 um, two rows of 84.24 um and the 9.72 um spine from south
+to north. The partitions stand 176.256 um apart in each row.
 
 Scan ports
 ----------
@@ -1049,39 +1077,119 @@ Power
 =====
 
 Peak power is the larger of full load (minimum-size packets on all eight
-streams) and scan shift. At full load each SRAM counts 2.5 mW, 160 mW for the
-64 of them, and clock and logic are estimated at 90 mW, about 250 mW in all.
-On the die of 0.127 mm2 that is about 2 W/mm2. A partition draws about 30 mW
-(20 mW in its SRAMs) on 0.0136 mm2, or about 2.2 W/mm2. Scan shift
-runs at 200 MHz, about a fifth of the clock, with every SRAM idle, and is
-expected well below full load. The power script computes both from the
-simulated activity and takes the larger as the peak.
+streams) and scan shift. The plan estimated full load at about 250 mW: 2.5 mW
+for each of the 64 SRAMs and about 90 mW of clock and logic. Scan shift runs
+at 200 MHz, about a fifth of the clock, with every SRAM idle, and the power
+script computes both from the simulated activity and takes the larger as the
+peak. Measured on the routed partition, full load is 66.8 mW a partition
+(17.3 mW in scan shift), and with the top's own 13 mW the die draws 547 mW at
+full load, about 4.1 W/mm2 over 0.135 mm2 and twice the estimate.
+
+The static drop limit is 3% per rail at 1.25 times peak power. The drops of
+the two levels add, so the limit is shared: 0.75% in a partition and 2.25% at
+the top. Drop scales with current, and the sign-off analysis runs at the
+workload power, which is full load. At that power the shares are 0.75 / 1.25 =
+0.6% in a partition and 2.25 / 1.25 = 1.8% at the top. A project script scales
+both drops to 1.25 times peak and checks their sum against 3%.
+
+Grid
+----
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Grid
+     - Layer
+     - Straps
    * - partition
-     - M1 and M2 rails, M5 straps over the SRAMs' M4 supply stripes, M6 straps
-       outside the reserved bands, supply pins on M6
+     - M1, M2
+     - rails on every row
+   * - partition
+     - M5
+     - 0.12 um every 5.4 um a rail, and 0.12 um every 1.536 um over the SRAMs'
+       M4 supply stripes
+   * - partition
+     - M6
+     - 0.288 um, one a rail in each 6.48 um band period, outside the
+       reserved band
    * - top
-     - M7 straps landing on the partitions' M6 pins, M8 and M9 meshes fed
-       from bumps
-   * - bumps
-     - 50 um pitch, VDD and VSS alternating in a checkerboard, so each rail's
-       bumps are about 71 um apart
+     - M7
+     - 0.544 um every 5.508 um a rail, over the whole die, on the partitions'
+       landing lattice
+   * - top
+     - M8, M9
+     - 2.0 um every 6.25 um a rail, the rails alternating every 3.125 um
+   * - top
+     - bumps
+     - 50 um pitch, VDD and VSS in a checkerboard, so each rail's bumps are
+       about 71 um apart
 
-The static drop limit is 3% per rail at 1.25 times peak power. The drops of
-the two levels add, so the limit is shared: 0.75% in a partition and 2.25% at
-the top. With each rail's bumps 71 um apart at about 2 W/mm2, the top needs
-the larger share (R8). Drop scales with current, and the sign-off analysis
-runs at the workload power, which is full load. At that power the shares are
-0.75 / 1.25 = 0.6% in a partition and 2.25 / 1.25 = 1.8% at the top. A
-project script scales both drops to 1.25 times peak and checks their sum
-against 3%. Each bump is taken as several source points spread over its M9
-footprint.
+The partition's supply pins are the landing sites of the top's M7. The top's
+M7 straps cross each partition at a fixed lattice counted from its west edge
+(VDD at 1.35 um plus multiples of 5.508 um, VSS 2.754 um further east), and
+each crossing of an M6 strap by an M7 strap of its own rail is a pin of 0.544
+x 0.288 um, joined by six V6 cuts. Mirroring about the x axis leaves the
+lattice in place, so it serves both rows, and the partitions stand 176.256
+um, or 32 lattice pitches, apart in each row, so one lattice of M7 straps
+lands on all eight. A partition has 398 VDD and 391 VSS sites. Its own
+analysis is fed at these sites only, and the top's analysis draws the
+partition's current from them, so both see the current enter where it does
+in metal.
 
+A bump lands on a square of 23.9 um, about half the pitch, so that landings of
+neighbouring bumps keep 26 um apart and each stays clear of the die edge at
+the array's margin. M9's widest strap is 2.0 um, so a landing is drawn as the
+eight M9 straps under the bump, all of the bump's own rail. The other rail's
+straps are cut back 1.1 um from the landing, the spacing that 2.0 um straps
+need, and straps of the bump's rail take their place, joined to its M8
+straps below. The analysis is fed at 72 points a landing, nine along each of
+its eight straps.
+
+Derivation
+----------
+
+The sheet and via resistances are those that the sign-off analysis applies:
+0.38 ohm a square on M6 and 0.401 on M7 to M9, 8.2 ohm a cut on V6 and V7 and
+6.3 on V8. The technology LEF gives none, and the platform's parasitic set-up
+stops at M7 and V8, so the M8 and M9 figures are the analysis's own
+assumption. At full load each rail
+carries 781 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Current
+     - Drop
+   * - partition M6 between landing sites, 0.288 um strap (1.32 ohm/um),
+       44 uA/um drawn along it, sites 5.508 um apart
+     - 0.24 mA a site
+     - 0.2 mV (0.03%)
+   * - six V6 cuts at a site
+     - 0.24 mA
+     - 0.3 mV (0.05%)
+   * - M7 from the M8 straps of its rail, 3.125 um apart, 0.544 um strap
+       (0.737 ohm/um)
+     - 0.24 mA
+     - 0.3 to 0.55 mV (0.04 to 0.08%)
+   * - M8 and M9 mesh, each 1.25 ohm a square in its own direction, from a
+       landing of 13.5 um equivalent radius to the edge of the 5,000 um2 that
+       each bump of a rail serves (39.9 um equivalent radius)
+     - 27.9 mA a bump (28 bumps a rail)
+     - about 3.6 mV (0.5%)
+
+A disc fed at its rim with a uniform sink gives the mesh figure: I x R /
+(2 pi) x (ln(R_outer / R_landing) - (1 - R_landing^2 / R_outer^2) / 2). The
+same mesh fed at three points of a 1.6 um strap, as in run t08, gives about
+2.5% by the same formula with a 1 um feed, which is why the landing is drawn
+and fed whole. The partition's own share of its 0.6% stays nearly all in its
+M1 to M5 grid, as before the pins moved.
+
+The analysis of the floorplan's grid (``make top-ir-plan``, the partitions at
+66.76 mW each and the top's own cells left out) gave 0.22% on VDD and 0.21% on
+VSS, against 13.8% for the grid of run t08 under the same analysis. The
+derivation's 0.5% is an upper estimate, since M7 carries a share of the
+vertical current and the landings' sites sit in a lattice rather than a disc.
 
 Budgets
 =======

@@ -65,6 +65,11 @@ puts "sram clock pins: [llength $sram_clock_pins] joined to register leaf nets"
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+# Test-mode paths are repaired at the functional period too. The timing view
+# holds no case analysis, so a test path over the period becomes a minimum
+# period on its clock pin, which the top checks in every mode (run t09: the
+# bypass registers' enables, 313 ps over).
+unset_case_analysis [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]

@@ -58,6 +58,7 @@ estimate_parasitics -global_routing
 
 # repair on global routes
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
