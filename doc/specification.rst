@@ -236,6 +236,15 @@ entries invalid, which takes 128 cycles. ``desc_ready`` stays low until the
 sweep ends. A scrub pass that was unfinished when the sweep started is
 abandoned, because the sweep leaves nothing to expire.
 
+When ``bist_run`` rises, the partition first drains. The drain ends in the
+first cycle with no beat in flight and no group or scrub step in a bank
+pipeline, and BIST starts then, or the sweep if ``bist_run`` has already
+fallen. With nothing in flight, a ``bist_run`` of one cycle holds
+``desc_ready`` low for exactly 129 cycles. A scrub step issued in the cycle
+before ``bist_run`` arrives keeps its bank busy for three more cycles, and
+the same pulse then holds ``desc_ready`` low for 132 cycles. The aging and
+domains runs of the testbench check both figures in every partition.
+
 
 Partition pipeline
 ==================
