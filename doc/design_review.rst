@@ -195,3 +195,69 @@ kept as directed cases of the hazards and aging runs.
        epoch change, leaving 2^14 cycles of margin.
      - ``+test=aging`` (six advances at the shortest spacing, one bank kept
        busy during a pass)
+
+Power plan after the first top layout
+-------------------------------------
+
+The top's first layout dropped 13.9% on its grid against 1.8%, and the power
+plan of both levels was changed (Tatting-FCE Specification, Power). The
+changed plan was reviewed by a reviewer who had no part in it and was given
+the requirements and the plan. The reviewer worked the currents, the spacing
+rules, the landing positions under both rows and the reserved bands, and
+built the plan's grid on a full-size die with stand-in partitions to run the
+kit's deck on it. These cases hold: 781 mA a rail at full load, 27.9 mA a bump
+and 0.24 mA a landing site; the mesh's 1.125 um gaps and the landings' 1.1 um
+cut-back against the 1.0 um wide-metal spacing; every partition pin in both
+rows under an M7 strap of its own rail, with its V6 cuts; no supply shape in
+a band; 28 landings a rail, each over eight straps of its own rail alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - At a 0.544 x 0.288 um landing site the generated via is a 2 x 3 array
+       of 32 nm cuts spanning 0.372 um, narrower than the 0.544 um M7 strap.
+       The kit's deck flags every such cut under V6.M7.AUX.2, which asks a
+       V6 cut to be as wide as the M7 above it.
+     - major
+     - None in the plan. The same via geometry stood on every M7 strap of
+       the earlier grid, and the sign-off DRC counts this class among those
+       that stock blocks break too.
+     - sign-off ``drc`` of runs p09 and t09
+   * - P2
+     - Every V7 cut under an M8 strap is flagged by V7.M8.AUX.2, since the
+       deck measures the vertical edges of M8, a horizontal layer. No
+       drawing of V7 avoids it, and the requirements put power on M8 and M9.
+     - major
+     - None possible in the layout. The class is left to the sign-off DRC's
+       comparison with stock blocks.
+     - sign-off ``drc`` of run t09
+   * - P3
+     - The derivation gave under 0.1 mV for M7 between an M8 strap and a
+       site. With 0.24 mA over up to 3.125 um of 0.737 ohm/um strap it is
+       0.3 to 0.55 mV.
+     - minor
+     - Derivation corrected. The top's path stays near 0.6% of its 1.8%.
+     - Tatting-FCE Specification, Power, Derivation
+   * - P4
+     - The partition's M6 straps stand 0.144 um below the centres that its
+       settings name, because the grid's offsets count to a strap's centre.
+       In the MX copy the straps therefore do not mirror onto the R0 copy's.
+     - minor
+     - None needed. Each strap clears the reserved band by at least 0.79 um
+       in both rows, and the bands themselves are symmetric in each period.
+     - ``make target-m6-bands`` (0 shapes in a band), run p09
+   * - P5
+     - The plan called the sheet resistance of M8 and M9 the kit's. The
+       technology LEF gives none and the platform's parasitic set-up stops
+       at M7.
+     - minor
+     - The specification names the figures as those of the sign-off
+       analysis.
+     - Tatting-FCE Specification, Power, Derivation

@@ -14,7 +14,7 @@ handoff: handoff-partition handoff-top scan-description
 .PHONY: signoff signoff-top
 SIGNOFF_TOP_THREADS := 8
 signoff-top: top-final top-gds
-	signoff run signoff/tatting_fce.toml --out build/signoff/tatting_fce -j $(SIGNOFF_TOP_THREADS)
+	signoff run signoff/tatting_fce.toml --out build/signoff/tatting_fce -j $(SIGNOFF_TOP_THREADS) --record
 
 signoff:
 	$(MAKE) -k -j 2 signoff-partition signoff-top handoff-top checks

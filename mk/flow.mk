@@ -259,9 +259,19 @@ $(PART_DIR)/reports/4_place_route.log: $(PART_DIR)/4_place.odb flow/common/repor
 SIGNOFF_THREADS := 6
 .PHONY: signoff-partition
 signoff-partition: $(PART_DIR)/synth.v $(FINAL_FILES) $(PART_DIR)/final.gds
-	signoff run signoff/$(PART).toml --out build/signoff/$(PART) -j $(SIGNOFF_THREADS)
+	signoff run signoff/$(PART).toml --out build/signoff/$(PART) -j $(SIGNOFF_THREADS) --record
 
 # A partition view reads only the kit's macro, even when the top's synthesis,
 # whose own macro list holds the view itself, is what asks for it.
 $(PART_DIR)/views/%: MACRO_LEFS := $(MACRO_LEFS)
 $(PART_DIR)/handoff/%: MACRO_LEFS := $(MACRO_LEFS)
+
+# static drop of the partition's grid at its landing sites, with the instance
+# powers of the last sign-off run
+PLAN_POWER ?= build/signoff/$(PART)/power/instances.tsv
+.PHONY: ir-plan
+ir-plan: $(PART_DIR)/final.odb $(PART_SCRIPTS)/ir_plan.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PLAN_DEF=$(PART_DIR)/final.def \
+	  PLAN_POWER=$(PLAN_POWER) PLAN_OUT=$(PART_DIR)/reports/ir_plan \
+	  openroad -no_init -no_splash -exit -threads 4 $(PART_SCRIPTS)/ir_plan.tcl > $(PART_DIR)/logs/ir_plan.log 2>&1
+	grep -E "^(instances|Net|Worstcase IR drop|Percentage drop)" $(PART_DIR)/reports/ir_plan $(PART_DIR)/logs/ir_plan.log
