@@ -9,14 +9,16 @@ handoff: handoff-partition handoff-top scan-description
 # every level from a clean checkout to GDS, then sign-off of each, the
 # hand-off views and the project's own checks; the top reads the partition's
 # hand-off views, so it comes second, and -k lets every later step run after
-# a failed sign-off. The partition's sign-off runs beside the top's layout
-# and sign-off, at 6 and 8 threads. The checks take the layouts as they stand
-# and never rebuild them, so they run in a second make once both exist.
+# a failed sign-off. The partition's sign-off runs beside the top's layout.
+# The top's sign-off follows it, because it counts each partition at the
+# power of the partition's own sign-off run. The checks take the layouts as
+# they stand and never rebuild them, so they run last, once both exist.
 .PHONY: signoff signoff-top
-SIGNOFF_TOP_THREADS := 8
+SIGNOFF_TOP_THREADS := 10
 signoff-top: top-final top-gds
 	signoff run signoff/tatting_fce.toml --out build/signoff/tatting_fce -j $(SIGNOFF_TOP_THREADS) --record
 
 signoff:
-	$(MAKE) -k -j 2 signoff-partition signoff-top handoff-top; status=$$?; \
+	$(MAKE) -k -j 2 signoff-partition top-final top-gds; status=$$?; \
+	  $(MAKE) -k -j 2 signoff-top handoff-top || status=1; \
 	  $(MAKE) -k checks || status=1; exit $$status
