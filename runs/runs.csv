@@ -18,3 +18,5 @@ t07-top-test-controls,final,45.7,0.0,10.3,0,0,126561,"top; scan_en and test_mode
 p07-eco-sram-leaf-drivers,final,82.2,0.0,7.5,0,0,13574,"ECO: SRAM leaf drivers BUFx16f; whole sign-off run: clocks pass, open only on the constant_output row of structure"
 p08-partition-signoff-pass,final,82.2,0.0,7.5,0,0,13574,"clean rebuild of p07, identical DEF, netlist and SPEF; GDS without dates; whole sign-off run: SIGNOFF PASS"
 t08-top-clean-rebuild,final,45.4,0.0,7.5,0,0,126561,"top rebuilt from the sources on the p08 partition; chains stitched in 1.5 um bins (scan wiring 3.98%); 2,452 hold buffers at the global route; whole sign-off run: FAIL on IR drop alone (13.9% VDD, 14.3% VSS), OPEN with it listed"
+p09-partition-54-outline,final,17.2,0.0,9.5,0,0,14484,"54% outline (171.936 um), supply pins at landing sites every 5.508 um; sign-off FAIL on VSS drop 0.791% (east SRAM beyond the last site) and on the record of p08; scan wiring 4.36%"
+t09-top-landing-grid,route,,,,0,,134632,"M7 on the landing lattice, M8 and M9 2.0 um every 6.25 um, drawn landings; floorplan analysis 0.22%; sign-off stopped in DRC: min period 1,256 ps from the partition view; drop 0.36% with the top's cells alone"
