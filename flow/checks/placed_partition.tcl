@@ -65,11 +65,14 @@ foreach inst $srams {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed_utilization [expr {$cell_area / ($core_area - $sram_area)}]
-set limit [expr {$utilization + 0.06}]
-set message [format "utilization %.1f%% of the core outside the SRAMs (%.0f um2 of cells), target %.0f%% before repair" \
+# The outline is sized for the target after routing, so placement sits
+# between that target shrunk by the measured growth and the target itself.
+set lowest [expr {$utilization / $routed_growth - 0.01}]
+set limit [expr {$utilization + 0.01}]
+set message [format "utilization %.1f%% of the core outside the SRAMs (%.0f um2 of cells), target %.0f%% after routing" \
   [expr {100 * $placed_utilization}] $cell_area [expr {100 * $utilization}]]
-if {$placed_utilization < $utilization - 0.01 || $placed_utilization > $limit} {
-  fail "$message, allowed [expr {round(100 * ($utilization - 0.01))}] to [expr {round(100 * $limit)}]%"
+if {$placed_utilization < $lowest || $placed_utilization > $limit} {
+  fail "$message, allowed [format %.1f [expr {100 * $lowest}]] to [expr {round(100 * $limit)}]% at placement"
 } else {
   pass $message
 }
