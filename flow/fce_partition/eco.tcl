@@ -31,15 +31,60 @@ foreach inst [$block getInsts] {
   }
 }
 
-# only the resized drivers move while they are legalized
+set touched_nets {}
+
+# SRAM clock pins on a leaf driver of their own
+# A leaf that drives both pins of an SRAM and some 46 register clock pins
+# still gave 80 ps of clock slew at the typical corner with a BUFx16f (run
+# p10). The SRAM pins move to a second driver of the same
+# size on the same parent net, placed by the SRAM's clock pins, so the depth
+# of the tree stays as it was.
+set master [[ord::get_db] findMaster $sram_leaf_buffer]
+set split_drivers {}
+foreach driver $leaf_drivers {
+  set input_net [[$driver findITerm A] getNet]
+  set leaf_net [[$driver findITerm Y] getNet]
+  set sram_pins {}
+  set register_pins 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend sram_pins $iterm
+    } else {
+      incr register_pins
+    }
+  }
+  if {$register_pins == 0} {
+    continue
+  }
+  set name "[$driver getName]_sram"
+  set buffer [odb::dbInst_create $block $master $name]
+  set pin_box [[lindex $sram_pins 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set sram_net [odb::dbNet_create $block "${name}_net"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  foreach iterm $sram_pins {
+    $iterm disconnect
+    $iterm connect $sram_net
+  }
+  lappend split_drivers $buffer
+  lappend touched_nets $input_net $leaf_net $sram_net
+}
+puts "eco: [llength $split_drivers] SRAM leaves split from their registers"
+
+# only the resized and new drivers move while they are legalized
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $leaf_drivers $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact [concat $leaf_drivers $split_drivers] $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set touched_nets {}
 foreach driver $leaf_drivers {
   replace_cell [$driver getName] $sram_leaf_buffer
   foreach iterm [$driver getITerms] {
