@@ -4,6 +4,7 @@
 # west half, so that both of its ends lie near the south edge where the test
 # pins are. Within a half the chain takes one horizontal band after the other
 # and, inside a band, always the nearest flop not yet taken.
+source flow/common/scan_order.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round($scan_band_height * $dbu)}]
@@ -47,47 +48,6 @@ proc band_order {flops band x y} {
   return $order
 }
 
-# Two-opt on the greedy order: a stretch of at most the window is reversed
-# wherever that shortens the chain, and the ends stay where they are.
-proc improve_order {order window passes} {
-  set count [llength $order]
-  set xs [lmap flop $order {lindex $flop 1}]
-  set ys [lmap flop $order {lindex $flop 2}]
-  set index {}
-  for {set k 0} {$k < $count} {incr k} {
-    lappend index $k
-  }
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    set improved 0
-    for {set i 1} {$i < $count - 2} {incr i} {
-      set a [lindex $index [expr {$i - 1}]]
-      set ax [lindex $xs $a]
-      set ay [lindex $ys $a]
-      set last [expr {min($count - 2, $i + $window - 1)}]
-      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
-        set b [lindex $index $i]
-        set c [lindex $index $j]
-        set e [lindex $index [expr {$j + 1}]]
-        set bx [lindex $xs $b]
-        set by [lindex $ys $b]
-        set cx [lindex $xs $c]
-        set cy [lindex $ys $c]
-        set ex [lindex $xs $e]
-        set ey [lindex $ys $e]
-        set before [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $ex) + abs($cy - $ey)}]
-        set after [expr {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $ex) + abs($by - $ey)}]
-        if {$after < $before} {
-          set index [lreplace $index $i $j {*}[lreverse [lrange $index $i $j]]]
-          set improved 1
-        }
-      }
-    }
-    if {!$improved} {
-      break
-    }
-  }
-  return [lmap k $index {lindex $order $k}]
-}
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]

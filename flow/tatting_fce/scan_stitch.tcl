@@ -1,3 +1,4 @@
+source flow/common/scan_order.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {round($scan_bin_width * $dbu)}]
@@ -86,7 +87,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend south $flop
     }
   }
-  set order [concat [bin_order $north $bin 1] [bin_order $south $bin 0]]
+  set order [improve_order [concat [bin_order $north $bin 1] [bin_order $south $bin 0]] \
+    $scan_order_window $scan_order_passes]
 
   # The AXI slave's flops on axi_clk go in as one piece where the order passes
   # nearest to them, so the chain crosses between the clk and axi_clk trees

@@ -41,6 +41,10 @@ set lockup_master DLLx1_ASAP7_75t_R
 # took 4.73% of the routed top's wirelength. Ordered the same way from the
 # flops' placed positions of run t07, bins of 1.5 um give about 7,300 um.
 set scan_bin_width 1.5
+# The routed top of run t10 had less wiring in all, and its chains then took
+# 4.17% of it, so the binned order is shortened by two-opt as well.
+set scan_order_window 100
+set scan_order_passes 4
 
 # power grid
 set rail_width 0.018
@@ -124,6 +128,11 @@ set setup_margin 20
 set hold_margin 5
 
 # routing
+# Timing repair on the global routes can leave long wires behind its new
+# buffers (run t10: 108 um from a slew buffer to an inverter in the spine,
+# 354 ps at SS against 320), so the slews are repaired once more after it,
+# with room for the routed wires.
+set route_slew_margin 20
 set route_setup_margin 10
 set route_time_limit 2400
 set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

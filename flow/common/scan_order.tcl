@@ -1,0 +1,41 @@
+# Two-opt on the greedy order: a stretch of at most the window is reversed
+# wherever that shortens the chain, and the ends stay where they are.
+proc improve_order {order window passes} {
+  set count [llength $order]
+  set xs [lmap flop $order {lindex $flop 1}]
+  set ys [lmap flop $order {lindex $flop 2}]
+  set index {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend index $k
+  }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $count - 2} {incr i} {
+      set a [lindex $index [expr {$i - 1}]]
+      set ax [lindex $xs $a]
+      set ay [lindex $ys $a]
+      set last [expr {min($count - 2, $i + $window - 1)}]
+      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+        set b [lindex $index $i]
+        set c [lindex $index $j]
+        set e [lindex $index [expr {$j + 1}]]
+        set bx [lindex $xs $b]
+        set by [lindex $ys $b]
+        set cx [lindex $xs $c]
+        set cy [lindex $ys $c]
+        set ex [lindex $xs $e]
+        set ey [lindex $ys $e]
+        set before [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $ex) + abs($cy - $ey)}]
+        set after [expr {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $ex) + abs($by - $ey)}]
+        if {$after < $before} {
+          set index [lreplace $index $i $j {*}[lreverse [lrange $index $i $j]]]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [lmap k $index {lindex $order $k}]
+}
