@@ -20,3 +20,5 @@ p08-partition-signoff-pass,final,82.2,0.0,7.5,0,0,13574,"clean rebuild of p07, i
 t08-top-clean-rebuild,final,45.4,0.0,7.5,0,0,126561,"top rebuilt from the sources on the p08 partition; chains stitched in 1.5 um bins (scan wiring 3.98%); 2,452 hold buffers at the global route; whole sign-off run: FAIL on IR drop alone (13.9% VDD, 14.3% VSS), OPEN with it listed"
 p09-partition-54-outline,final,17.2,0.0,9.5,0,0,14484,"54% outline (171.936 um), supply pins at landing sites every 5.508 um; sign-off FAIL on VSS drop 0.791% (east SRAM beyond the last site) and on the record of p08; scan wiring 4.36%"
 t09-top-landing-grid,route,,,,0,,134632,"M7 on the landing lattice, M8 and M9 2.0 um every 6.25 um, drawn landings; floorplan analysis 0.22%; sign-off stopped in DRC: min period 1,256 ps from the partition view; drop 0.36% with the top's cells alone"
+p10-partition-closing,final,15.6,0.0,2.4,0,0,14484,"closing make signoff on 2710fbb: landing sites every 2.754 um, two-opt chains, test-mode paths repaired; FAIL on clock slew alone (80.2 ps at the bank 5 SRAM leaf); IR 0.585%; with the SRAM leaf split by ECO on a copy: 30.1 ps"
+t10-top-closing,final,35.5,0.0,5.0,0,0,134632,"closing make signoff on 2710fbb: IR 0.44% VDD, 0.41% VSS at 547 mW; FAIL on two slews (354 ps) and the partition's verdict; scan wiring 4.17%; summed drop at 1.25 x peak 1.16% and 1.24%"
