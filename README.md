@@ -125,7 +125,7 @@ coverage),
 the partition's flow through global placement with its floorplan and scan
 target check, the equivalence check of that netlist, the top's synthesis,
 and early sign-off of both levels, and ends with a count of passed and
-failed steps. On commit b0c46ab, in a clean clone with an empty home folder,
+failed steps. On commit f376b9c, in a clean clone with an empty home folder,
 it gave 9 passed, 0 failed in about 20 minutes.
 
 Other targets:
