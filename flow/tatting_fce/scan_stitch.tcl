@@ -89,6 +89,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set order [improve_order [concat [bin_order $north $bin 1] [bin_order $south $bin 0]] \
     $scan_order_window $scan_order_passes]
+  set order [improve_attachment $order $scan_order_window $scan_order_passes]
 
   # The AXI slave's flops on axi_clk go in as one piece where the order passes
   # nearest to them, so the chain crosses between the clk and axi_clk trees

@@ -42,7 +42,10 @@ set lockup_master DLLx1_ASAP7_75t_R
 # flops' placed positions of run t07, bins of 1.5 um give about 7,300 um.
 set scan_bin_width 1.5
 # The routed top of run t10 had less wiring in all, and its chains then took
-# 4.17% of it, so the binned order is shortened by two-opt as well.
+# 4.17% of it, so the binned order is shortened by two-opt as well. Two-opt
+# alone still left 4.07% on the same commit, so a second pass prices each hop
+# as the branch from the flop's output net to the next scan input, which is
+# what the router adds; a trial top read 3.81% with it.
 set scan_order_window 100
 set scan_order_passes 4
 
