@@ -36,9 +36,30 @@ set touched_nets {}
 # SRAM clock pins on a leaf driver of their own
 # A leaf that drives both pins of an SRAM and some 46 register clock pins
 # still gave 80 ps of clock slew at the typical corner with a BUFx16f (run
-# p10). The SRAM pins move to a second driver of the same
-# size on the same parent net, placed by the SRAM's clock pins, so the depth
-# of the tree stays as it was.
+# p10). The SRAM pins move to a second driver of the same size on the same
+# parent net, so the depth of the tree stays as it was. The rows end up to
+# 4 um past the last M5 strap before an SRAM, and a driver placed at the
+# row's end by the clock pins pulled that rail stub 0.71% down, against 0.6%
+# allowed. It is placed on the nearest full-height VDD strap instead.
+set core_height [[$block getCoreArea] dy]
+set strap_centres {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > $core_height / 2} {
+      lappend strap_centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    }
+  }
+}
+proc nearest_strap {x} {
+  global strap_centres
+  set best [lindex $strap_centres 0]
+  foreach centre $strap_centres {
+    if {abs($centre - $x) < abs($best - $x)} {
+      set best $centre
+    }
+  }
+  return $best
+}
 set master [[ord::get_db] findMaster $sram_leaf_buffer]
 set split_drivers {}
 foreach driver $leaf_drivers {
@@ -62,7 +83,7 @@ foreach driver $leaf_drivers {
   set name "[$driver getName]_sram"
   set buffer [odb::dbInst_create $block $master $name]
   set pin_box [[lindex $sram_pins 0] getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setLocation [expr {[nearest_strap [$pin_box xMin]] - [$master getWidth] / 2}] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input_net
   set sram_net [odb::dbNet_create $block "${name}_net"]
@@ -98,6 +119,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "eco: [llength $leaf_drivers] SRAM leaf drivers now $sram_leaf_buffer"
+foreach buffer $split_drivers {
+  lassign [$buffer getLocation] x y
+  puts [format "eco: %s at (%.3f, %.3f)" [$buffer getName] [expr {$x / double([$block getDbUnitsPerMicron])}] \
+    [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
 
 # new wiring for the nets whose pins moved
 foreach net [lsort -unique $touched_nets] {
