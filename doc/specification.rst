@@ -862,7 +862,12 @@ nearest flop band by band. A two-opt pass then reverses any stretch of up to
 100 flops that shortens the chain, which keeps the scan wiring under 4% of
 the partition's routed wiring on the 54% outline. The
 top has four chains (``scan_in[35:32]`` to ``scan_out[35:32]``), none longer
-than a partition chain. Partition chains connect to top ports with no top flop
+than a partition chain, ordered the same way and then by a second two-opt
+pass that prices each hop as the distance from the next flop's scan input to
+the nearest pin of the previous flop's output net. That is the branch the
+router adds to a net that already runs to its functional loads, and it keeps
+the top's scan wiring under 4% of its routed wiring, of which the
+specification's port places take about 1.4 points. Partition chains connect to top ports with no top flop
 between them. A lockup latch (``DLLx1_ASAP7_75t_R``) is inserted wherever a
 chain passes between the clk tree and the axi_clk tree, or between a partition
 tree and the top tree, so that the shift path across the crossing meets

@@ -22,3 +22,5 @@ p09-partition-54-outline,final,17.2,0.0,9.5,0,0,14484,"54% outline (171.936 um),
 t09-top-landing-grid,route,,,,0,,134632,"M7 on the landing lattice, M8 and M9 2.0 um every 6.25 um, drawn landings; floorplan analysis 0.22%; sign-off stopped in DRC: min period 1,256 ps from the partition view; drop 0.36% with the top's cells alone"
 p10-partition-closing,final,15.6,0.0,2.4,0,0,14484,"closing make signoff on 2710fbb: landing sites every 2.754 um, two-opt chains, test-mode paths repaired; FAIL on clock slew alone (80.2 ps at the bank 5 SRAM leaf); IR 0.585%; with the SRAM leaf split by ECO on a copy: 30.1 ps"
 t10-top-closing,final,35.5,0.0,5.0,0,0,134632,"closing make signoff on 2710fbb: IR 0.44% VDD, 0.41% VSS at 547 mW; FAIL on two slews (354 ps) and the partition's verdict; scan wiring 4.17%; summed drop at 1.25 x peak 1.16% and 1.24%"
+p11-partition-leaf-drivers,final,16.2,0.0,5.8,0,0,14484,"make signoff on fcea2f4, stopped after the partition's sign-off: FAIL on static drop alone (0.707% VDD, 0.663% VSS) at the SRAM leaf driver of bank 5 on a row stub; ECO on the nearest VDD strap: 0.407% and 0.378% on a copy"
+t11-top-chain-order,final,58.9,0.0,6.5,0,0,134632,"trial top of fcea2f4 (same DEF as that make signoff): chains ordered by the branch each hop adds, scan wiring 4.07% to 3.81%, 1,329 hold buffers against 2,242; sign-off passed all but levels and record (no partition run in that build)"
