@@ -203,13 +203,18 @@ The top's first layout dropped 13.9% on its grid against 1.8%, and the power
 plan of both levels was changed (Tatting-FCE Specification, Power). The
 changed plan was reviewed by a reviewer who had no part in it and was given
 the requirements and the plan. The reviewer worked the currents, the spacing
-rules, the landing positions under both rows and the reserved bands, and
-built the plan's grid on a full-size die with stand-in partitions to run the
-kit's deck on it. These cases hold: 781 mA a rail at full load, 27.9 mA a bump
-and 0.24 mA a landing site; the mesh's 1.125 um gaps and the landings' 1.1 um
-cut-back against the 1.0 um wide-metal spacing; every partition pin in both
-rows under an M7 strap of its own rail, with its V6 cuts; no supply shape in
-a band; 28 landings a rail, each over eight straps of its own rail alone.
+rules, the landing positions under both rows and the reserved bands. These
+cases hold:
+
+* 781 mA a rail at full load, 27.9 mA a bump and 0.24 mA a landing site on
+  the lattice of 5.508 um that was reviewed (0.12 mA since the lattice was
+  halved after run p09);
+* the mesh's 1.125 um gaps and the landings' 1.1 um cut-back against the
+  1.0 um wide-metal spacing;
+* every partition pin in both rows under an M7 strap of its own rail, with
+  its V6 cuts;
+* no supply shape in a band;
+* 28 landings a rail, each over eight straps of its own rail alone.
 
 .. list-table::
    :header-rows: 1

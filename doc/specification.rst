@@ -42,8 +42,7 @@ figures, and nothing was padded or cut to reach them. The die holds about
 341,000 placed instances and 64 SRAMs.
 
 The ports, registers, record formats and the outcome of colliding requests are
-specified in the Tatting-FCE Interface. This document defines the function,
-the pipeline, clocks, test, floorplan, power and budgets.
+specified in the Tatting-FCE Interface.
 
 
 Partition function
@@ -1046,7 +1045,7 @@ configuration request (44) and response (35), the timestamp and epoch (17),
 BIST done and fail (72) and about 20 resets, enables and test controls. In the
 spine the horizontal layers give about 50 free tracks a micron (half of M2,
 all of M4 and all of M6), so the wiring takes about 60% of the tracks of 9.72
-um. The column logic fills about 57% of the spine's rows at placement. The
+um. The column logic filled 57% of the spine's rows at placement in run t02. The
 spine therefore takes nearly all the width allowed.
 
 The channels carry only 16 scan wires each and are kept to 16 rows. The end
@@ -1097,7 +1096,8 @@ at 200 MHz, about a fifth of the clock, with every SRAM idle, and the power
 script computes both from the simulated activity and takes the larger as the
 peak. Measured on the routed partition, full load is 66.8 mW a partition
 (17.3 mW in scan shift), and with the top's own 13 mW the die draws 547 mW at
-full load, about 4.1 W/mm2 over 0.135 mm2 and twice the estimate.
+full load, about 4.1 W/mm2 over 0.135 mm2 and twice the estimate (runs p10 and
+t10).
 
 The static drop limit is 3% per rail at 1.25 times peak power. The drops of
 the two levels add, so the limit is shared: 0.75% in a partition and 2.25% at
@@ -1128,7 +1128,7 @@ Grid
        reserved band
    * - top
      - M7
-     - 0.544 um every 5.508 um a rail, over the whole die, on the partitions'
+     - 0.544 um every 2.754 um a rail, over the whole die, on the partitions'
        landing lattice
    * - top
      - M8, M9
@@ -1140,12 +1140,14 @@ Grid
 
 The partition's supply pins are the landing sites of the top's M7. The top's
 M7 straps cross each partition at a fixed lattice counted from its west edge
-(VDD at 1.35 um plus multiples of 5.508 um, VSS 2.754 um further east), and
+(VDD at 1.35 um plus multiples of 2.754 um, VSS 1.377 um further east), and
 each crossing of an M6 strap by an M7 strap of its own rail is a pin of 0.544
 x 0.288 um, joined by six V6 cuts. Mirroring about the x axis leaves the
 lattice in place, so it serves both rows, and the partitions stand 176.256
-um, or 32 lattice pitches, apart in each row, so one lattice of M7 straps
-lands on all eight. A partition has 398 VDD and 391 VSS sites. Its own
+um, or 64 lattice pitches, apart in each row, so one lattice of M7 straps
+lands on all eight. A partition has 793 sites a rail (run p10). At twice this
+pitch the east SRAM was fed over 5.4 um of M6 beyond the last site, and the
+partition's drop was 0.79% (run p09). Its own
 analysis is fed at these sites only, and the top's analysis draws the
 partition's current from them, so both see the current enter where it does
 in metal.
@@ -1176,16 +1178,16 @@ carries 781 mA.
      - Current
      - Drop
    * - partition M6 between landing sites, 0.288 um strap (1.32 ohm/um),
-       44 uA/um drawn along it, sites 5.508 um apart
-     - 0.24 mA a site
-     - 0.2 mV (0.03%)
+       44 uA/um drawn along it, sites 2.754 um apart
+     - 0.12 mA a site
+     - 0.06 mV (0.01%)
    * - six V6 cuts at a site
-     - 0.24 mA
-     - 0.3 mV (0.05%)
+     - 0.12 mA
+     - 0.16 mV (0.02%)
    * - M7 from the M8 straps of its rail, 3.125 um apart, 0.544 um strap
        (0.737 ohm/um)
-     - 0.24 mA
-     - 0.3 to 0.55 mV (0.04 to 0.08%)
+     - 0.12 mA
+     - 0.14 to 0.28 mV (0.02 to 0.04%)
    * - M8 and M9 mesh, each 1.25 ohm a square in its own direction, from a
        landing of 13.5 um equivalent radius to the edge of the 5,000 um2 that
        each bump of a rail serves (39.9 um equivalent radius)
@@ -1201,7 +1203,8 @@ M1 to M5 grid, as before the pins moved.
 
 The analysis of the floorplan's grid (``make top-ir-plan``, the partitions at
 66.76 mW each and the top's own cells left out) gave 0.22% on VDD and 0.21% on
-VSS, against 13.8% for the grid of run t08 under the same analysis. The
+VSS on the grid of run t09, against 13.8% for the grid of run t08 under the
+same analysis. The
 derivation's 0.5% is an upper estimate, since M7 carries a share of the
 vertical current and the landings' sites sit in a lattice rather than a disc.
 

@@ -3,15 +3,14 @@ p04: routing at the SRAM pins
 
 The placement of run p02 was taken through the clock tree, hold repair at
 the slow and fast corners, repair on global routes and detailed routing
-(``make route``). The first route left 1,104 violations after 8 rounds, the
-router reporting that it does not close::
+(``make route``). The router stopped after 8 rounds with 1,104 violations
+left::
 
     Viol/Layer          M1     M2     M3     M4     V4     M5     V5     M6
     Metal Spacing        0      0      0    386      0     21      0      6
     Short                0      0      0    191      0     10      0    137
     eolKeepOut           0      0      0    122      0     72      0     12
     Cut Spacing          0      0      0      0      8      0     76      0
-    [WARNING DRT-9910] 1104 violations are left after 8 rounds; this layout does not close.
 
 Nearly all of them lay within 2 um of x = 32, 72, 112 and 152 um, the pin
 edges of the four R0 SRAMs. The MY SRAMs, whose pins face the same channels,

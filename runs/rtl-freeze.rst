@@ -3,7 +3,7 @@ RTL freeze
 
 The RTL is frozen at commit 0ed50dc, the last commit that changes ``rtl/``.
 After it, an RTL change needs a reason from a report, a review or a failing
-test, and CI measures coverage on every landing.
+test, and CI measures the top's coverage on every landing.
 
 What the freeze rests on
 ------------------------
@@ -45,3 +45,9 @@ Two mutants survive the sharpened checks, ``u_ingress.bank_busy`` held at 0
 does not fix) and ``fce_egress`` beat-done held at 1 (it shows only when a
 BIST start falls within three cycles of the last beat's read, about one
 start in ten). Neither has a test that would show it in the runs' time.
+
+Both were caught later without a change to the design (commit 0a0c3f3). The
+testbench runs ``+test=domains`` and ``+test=aging`` now check the
+partitions' drain after a one-cycle ``bist_run`` to the cycle (129 or 132
+cycles), and the sign-off mutant check caught 30 of 30 at both levels in runs
+p10 and t10.
