@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# kit sheet resistances (ohm a square) and via resistances (ohm a cut)
+# sheet (ohm a square) and via (ohm a cut) resistances that the sign-off analysis applies
 set ohms {
   M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
   M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3
