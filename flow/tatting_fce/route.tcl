@@ -24,6 +24,7 @@ read_constraints
 free_scan_enable
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+free_test_mode
 repair_design -slew_margin $route_slew_margin {*}[tool_options port_repair]
 detailed_placement
 global_route -end_incremental

@@ -134,7 +134,9 @@ set hold_margin 5
 # Timing repair on the global routes can leave long wires behind its new
 # buffers (run t10: 108 um from a slew buffer to an inverter in the spine,
 # 354 ps at SS against 320), so the slews are repaired once more after it,
-# with room for the routed wires.
+# with room for the routed wires. test_mode is freed for that repair as well,
+# since the constraints read before timing repair hold it again (run t12: 346
+# ps at SS against 320 at two partitions' test_mode pins).
 set route_slew_margin 20
 set route_setup_margin 10
 set route_time_limit 2400
