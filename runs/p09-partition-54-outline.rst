@@ -1,5 +1,5 @@
 p09: the partition on the 54% outline, with its supply pins at landing sites
-===========================================================================
+============================================================================
 
 The outline was sized from the routed cell area of run p08 (the cell area
 after the scan swap times 1.083) for 54%, which gives a die of 171.936 x
