@@ -78,7 +78,8 @@ limit (the partition's pin)             320 ps          320 ps
 The run was stopped during the top's DRC, since the top needed a new layout.
 Of the top's checks that had ended, all but electrical passed, among them
 slack (84 of 84; its reports give setup +64.8 ps and hold +3.8 ps over every
-mode and corner), clocks, power and static drop (2 of 2). A separate run of
+mode and corner), power, static drop (2 of 2), equivalence, bench and
+gate-level simulation. A separate run of
 the ``levels`` check on this build passed: the top reads the partition's
 PASS.
 
