@@ -234,7 +234,8 @@ cases hold:
      - None in the plan. The same via geometry stood on every M7 strap of
        the earlier grid, and the sign-off DRC counts this class among those
        that stock blocks break too.
-     - sign-off ``drc`` of runs p09 and t09
+     - sign-off ``drc`` of runs p09 and t09, and of the closing runs p13
+       and t13
    * - P2
      - Every V7 cut under an M8 strap is flagged by V7.M8.AUX.2, since the
        deck measures the vertical edges of M8, a horizontal layer. No
@@ -242,7 +243,7 @@ cases hold:
      - major
      - None possible in the layout. The class is left to the sign-off DRC's
        comparison with stock blocks.
-     - sign-off ``drc`` of run t09
+     - sign-off ``drc`` of runs t09 and t13
    * - P3
      - The derivation gave under 0.1 mV for M7 between an M8 strap and a
        site. With 0.24 mA over up to 3.125 um of 0.737 ohm/um strap it is
@@ -257,7 +258,8 @@ cases hold:
      - minor
      - None needed. Each strap clears the reserved band by at least 0.79 um
        in both rows, and the bands themselves are symmetric in each period.
-     - ``make target-m6-bands`` (0 shapes in a band), run p09
+     - ``make target-m6-bands`` (0 shapes in a band), run p09, and at both
+       levels in the closing runs p13 and t13
    * - P5
      - The plan called the sheet resistance of M8 and M9 the kit's. The
        technology LEF gives none and the platform's parasitic set-up stops

@@ -136,7 +136,7 @@ Pin sides and layers
 
 The sides are those of the Tatting-FCE Specification, Floorplan, and the
 layers and the west-edge test and reset ports are those of the top's LEF of
-run t10. The column 3 scan ports sit in the east end block. The partition's
+run t13. The column 3 scan ports sit in the east end block. The partition's
 signal pins are on M5 on its two long edges, descriptors and decisions on
 the outer edge and everything else on the spine edge (Tatting-FCE
 Specification, Floorplan, Partition).
@@ -259,17 +259,17 @@ sign-off analyses of the closing run gave these drops at full load.
      - Limit
      - Source
    * - partition, fed at its landing sites
-     - 0.585%
+     - 0.407% VDD, 0.378% VSS
      - 0.6%
-     - run p10
-   * - top, with the partitions at 66.75 mW each
-     - 0.44% VDD, 0.41% VSS
+     - run p13
+   * - top, with the partitions at 66.84 mW each
+     - 0.431% VDD, 0.398% VSS
      - 1.8%
-     - run t10
+     - run t13
    * - both levels at 1.25 times peak
-     - 1.16% VDD, 1.24% VSS
+     - 1.048% VDD, 0.971% VSS
      - 3%
-     - ``make target-ir-drop``, runs p10 and t10
+     - ``make target-ir-drop``, runs p13 and t13
 
 
 Clocks
@@ -347,7 +347,7 @@ Clock arrival
 
 The timing models carry the insertion delay of the routed tree. For
 reference, ``make top-report-clock`` gave these arrivals from the ``clk``
-port on the closing run t10, with extracted parasitics.
+port on the closing run t13, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -356,17 +356,22 @@ port on the closing run t10, with extracted parasitics.
      - SS
      - FF
    * - ``clk``, top registers (5,715), mean
-     - 418.6 ps
-     - 251.9 ps
+     - 403.7 ps
+     - 243.7 ps
    * - ``clk``, partition registers
-     - 415.5 to 473.9 ps
-     - 247.1 to 294.2 ps
+     - 401.4 to 454.6 ps
+     - 238.2 to 280.3 ps
    * - ``axi_clk``, top registers (91), mean
-     - 450.6 ps
-     - 261.4 ps
+     - 444.0 ps
+     - 262.1 ps
    * - ``tck``, top registers (223), mean
-     - 380.8 ps
-     - 243.8 ps
+     - 361.8 ps
+     - 224.4 ps
+
+The report loads both corners in one session. The sign-off, which loads one
+corner at a time, gives these mean arrivals at the port registers of each
+clock in run t13: ``clk`` 414.8 ps at SS and 252.2 ps at FF, ``axi_clk``
+454.2 and 269.9 ps, ``tck`` 390.6 and 248.3 ps.
 
 Resets
 ======
@@ -535,15 +540,19 @@ Specification, Budgets, Port budgets).
      - Source
    * - first register of each partition against the top's mean ``clk``
        arrival, SS
-     - 3.1 ps earlier to 9.0 ps later
-     - ``make top-report-clock``, run t10
+     - 2.4 ps earlier to 16.8 ps later
+     - ``make top-report-clock``, run t13
    * - spread of the top's ``clk`` registers, SS
-     - 28.3 ps
-     - ``make top-report-clock``, run t10
+     - 27.9 ps
+     - ``make top-report-clock``, run t13
+   * - port registers of each clock against their mean arrival, every
+       corner
+     - at most 11.7 ps (``clk``), 1.3 ps (``axi_clk``), 14.5 ps (``tck``)
+     - sign-off ``clocks``, run t13
    * - sign-off slack of the top, every mode and corner, port paths
        included
-     - setup +35.5 ps, hold +5.0 ps
-     - run t10
+     - setup +60.8 ps, hold +3.4 ps
+     - run t13
 
 
 Test
@@ -584,8 +593,9 @@ at 5.0 ns (200 MHz).
 ``make scan-shift`` runs steps 1 to 3 on the final netlists of both levels,
 shifts a pattern through every chain and checks what arrives at each
 ``scan_out`` against the chain description. It passed on all 36 chains on
-the final netlists of run t10. The capture step is not simulated. It is
-covered by the capture mode of the timing sign-off (run t10).
+the final netlists of run t13. The capture step is not simulated. It is
+timed by the capture mode of the timing sign-off (run t13), and no capture
+pattern has been run.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +613,7 @@ covered by the capture mode of the timing sign-off (run t10).
      - 1,450 or 1,451
      - 2, on chain 32
 
-The lengths are those of the chain description of run t10. A lockup latch
+The lengths are those of the chain description of run t13. A lockup latch
 (``DLLx1_ASAP7_75t_R``) stands wherever a chain passes between the ``clk``
 and ``axi_clk`` trees or between a partition tree and the top tree
 (Tatting-FCE Specification, Test, Scan).
@@ -698,7 +708,7 @@ Interface, Register map).
      - Tatting-FCE Specification, Budgets, Other budgets
    * - whole run on the final netlists, TAP access included
      - 4,513, 64 of 64 macros pass
-     - ``make bist-netlist``, run t10
+     - ``make bist-netlist``, run t13
    * - limit
      - under 50,000
      - Tatting-FCE Specification, Budgets, Other budgets
@@ -707,7 +717,7 @@ Interface, Register map).
 partitions' netlists, reading BIST_STATUS until done is set, and checks that
 no fail bit is set. The fail path is exercised on the RTL by the testbench
 run ``+test=bist_fault``, with a stuck bit in every SRAM model, which is part
-of the top's sign-off bench (run t10).
+of the top's sign-off bench (run t13).
 
 TAP description
 ---------------
@@ -740,14 +750,19 @@ Each instruction follows as a block.
 Known limits and open items
 ===========================
 
-Neither level is signed off yet. The state of each level and the open items
-are kept in the README, section Status. The ones that concern the chip team
+Both levels passed sign-off in the closing runs p13 and t13 (commit
+edc63ef), and the views of release 1.0 are those that ``make handoff`` builds
+from that commit. The state of each level and the open items are kept in the
+README, sections Release 1.0 and Status. The ones that concern the chip team
 are these.
 
-* The closing run t10 failed the partition's clock slew at one SRAM leaf and
-  two slews in the top's spine. Both are fixed in the flow and checked on
-  trial builds only, so the views of this commit's ``make signoff`` supersede
-  those of run t10.
+* The sign-off DRC ran the kit's deck on a sample of windows, 36 of 162 at
+  the partition and 278 of 1,387 at the top, and did not judge the markers in
+  the rules that the kit's stock blocks break too. The chip's own DRC of the
+  merged layout covers the rest.
+* Hold at the top is +3.4 ps at the worst corner in the top's sign-off, where
+  the partition counts by its timing model, and +16.5 ps across the boundary
+  in flat timing (``make flat-timing``, run t13).
 * The kit's SRAM has a typical view only, and its layout is an empty cell in
   the GDS (see Hand-off views).
 * Scan capture is checked by timing only, and no capture pattern has been

@@ -1,30 +1,30 @@
 name,figure,value
 fce_partition,bench_descriptors_per_cycle,2.407
 fce_partition,bench_latency_cycles,9
-fce_partition,cell_area_um2,6571.92
+fce_partition,cell_area_um2,6574.81
 fce_partition,core_area_um2,14226.3
 fce_partition,die_area_um2,14483.9
 fce_partition,excepted_endpoints,0
 fce_partition,exceptions,5
-fce_partition,hold_slack_ns,0.002443
+fce_partition,hold_slack_ns,0.005635
 fce_partition,period_ns,0.943
-fce_partition,power_mw,66.7525
-fce_partition,setup_slack_ns,0.015634
+fce_partition,power_mw,66.8399
+fce_partition,setup_slack_ns,0.015984
 fce_partition,synth_cells,34842
 fce_partition,timed_endpoints,87248
-fce_partition,wire_length_um,319058
+fce_partition,wire_length_um,318917
 tatting_fce,bench_descriptors_per_cycle,2.407
 tatting_fce,bench_latency_cycles,9
-tatting_fce,cell_area_um2,4434.57
+tatting_fce,cell_area_um2,4398.04
 tatting_fce,core_area_um2,133694
 tatting_fce,die_area_um2,134632
 tatting_fce,excepted_endpoints,1864
 tatting_fce,exceptions,13
-tatting_fce,hold_slack_ns,0.00498
+tatting_fce,hold_slack_ns,0.003419
 tatting_fce,max_delays_ns,10.943
 tatting_fce,period_ns,0.943
-tatting_fce,power_mw,546.976
-tatting_fce,setup_slack_ns,0.035484
-tatting_fce,synth_cells,21428
+tatting_fce,power_mw,548.016
+tatting_fce,setup_slack_ns,0.060771
+tatting_fce,synth_cells,21067
 tatting_fce,timed_endpoints,65999
-tatting_fce,wire_length_um,297006
+tatting_fce,wire_length_um,311179
