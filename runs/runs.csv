@@ -26,3 +26,5 @@ p11-partition-leaf-drivers,final,16.2,0.0,5.8,0,0,14484,"make signoff on fcea2f4
 t11-top-chain-order,final,58.9,0.0,6.5,0,0,134632,"trial top of fcea2f4 (same DEF as that make signoff): chains ordered by the branch each hop adds, scan wiring 4.07% to 3.81%, 1,329 hold buffers against 2,242; sign-off passed all but levels and record (no partition run in that build)"
 p12-partition-closing,final,16.0,0.0,5.6,0,0,14484,"make signoff on e616da9 (layout inputs of c6d80d8): SIGNOFF PASS, recorded; IR 0.407% VDD, 0.378% VSS; clock slew 30.1 ps"
 t12-top-closing,final,64.8,0.0,3.8,0,,134632,"same run: FAIL on electrical alone, 346 ps at two partitions' test_mode pins against 320 (the net held constant for the last slew repair and the router); scan wiring 3.50%; stopped in DRC; slack from its timing reports"
+p13-partition-closing,final,16.0,0.0,5.6,0,0,14484,"closing make signoff on edc63ef: SIGNOFF PASS, figures equal to p12's; release run SIGNOFF PASS"
+t13-top-closing,final,60.8,0.0,3.4,0,0,134632,"closing make signoff on edc63ef: SIGNOFF PASS; test_mode freed for the last slew repair; IR 0.431% VDD, 0.398% VSS at 548.0 mW; scan wiring 3.50%; every project check passed; release run SIGNOFF PASS"
