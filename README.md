@@ -21,7 +21,7 @@ gave SIGNOFF PASS at both levels, and release 1.0 is made on that commit.
 Release 1.0 is commit edc63ef, whose figures come from the closing `make
 signoff` on that commit (runs p13 and t13, `runs/p13-t13-closing.rst`). The
 RTL is the freeze of commit 0ed50dc; the commits after edc63ef change
-documents and run records only.
+documents, layout pictures and run records only.
 
 | Level | `make signoff` (with `--record`) | `signoff run --release` |
 |---|---|---|
@@ -156,7 +156,7 @@ It runs the function checks of both levels (lock, design and bench of each
 level, mutants of the partition, coverage of the top), the partition's flow
 through global placement with its floorplan and scan target check, the
 equivalence check of that netlist, the top's synthesis, and early sign-off of
-both levels, and ends with a count of passed and failed steps. On commit e3b288b, whose scripts are those of edc63ef, in a clean clone with an
+both levels, and ends with a count of passed and failed steps. On commit ab61777, whose scripts are those of edc63ef, in a clean clone with an
 empty home folder, it gave 9 passed, 0 failed in about 20 minutes.
 
 Other targets:
