@@ -9,3 +9,4 @@ include tools/synth.mk
 include mk/flow_top.mk
 include tools/sim.mk
 include mk/checks.mk
+include mk/eco.mk

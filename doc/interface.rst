@@ -767,3 +767,70 @@ Requests that meet
    * - Read of a counter or the timestamp while it counts
      - Returns the value of one cycle during the access. ``TIME_LO`` and
        ``TIME_HI`` are separate reads of a running counter.
+
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the
+routed top (see the Tatting-FCE Specification, ECO for release 1.1). The
+partitions and every port are unchanged. Everything above holds for both
+releases except what this section gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID`` (0x000)
+     - 0x7FCE0001
+     - 0x7FCE0002
+   * - TAP IDCODE
+     - 0x1FCE0A01
+     - 0x2FCE0A01 (version field, bits 31:28, is 2)
+   * - ``CONTROL`` bit 1 (0x004)
+     - ignored, reads 0
+     - write 1 clears every ``STAT_*`` counter of every partition, reads 0
+
+Statistics clear
+----------------
+
+A write to ``CONTROL`` with bit 1 set clears the seven ``STAT_*`` counters of
+all eight partitions. It also sets the export enable from bit 0, as every
+``CONTROL`` write does, so a write of 0x3 clears and keeps the export running,
+and a write of 0x2 clears and stops it. A write with bit 1 clear clears
+nothing. Bit 1 always reads 0. ``DROPS``, ``EXPORTED``, the timestamp, the
+epoch and the thresholds are not affected.
+
+The write travels down the column chain, so the clear reaches the four
+columns in successive cycles. Let the write transfer on the AXI port at clk
+edge A, which is an axi_clk edge. For partition p, in column c = p mod 4:
+
+* the counters of partition p read 0 after edge A + 3 + c,
+* from then on they hold exactly the counts that the partition presents on
+  its ``stat_*`` outputs from edge A + 2 + c on, and nothing presented
+  before.
+
+In terms of the descriptor port of partition p, a beat accepted on edge n is
+counted in ``STAT_DESC`` p after the clear when n >= A + 2 + c. The groups of
+a beat that is held by no replay, its own or an older beat's, are applied on
+edge n + 7, so their hits, new entries, evictions and cutoffs are counted
+when n >= A - 5 + c. Events of a beat held by a replay come later by the
+cycles of the hold, and evictions by the age scrub are tied to no port edge.
+``STAT_REPLAY`` and ``STAT_DROP`` count cycles and drops
+presented from edge A + 2 + c on.
+
+Only one AXI access is outstanding at a time, so no statistics read is in
+flight when a clear is taken. A read that waits together with the clearing
+write is performed first and returns the count before the clear. A read taken
+after the write response returns a count made after the clear. The write
+response is given only after the clear has reached all four columns.
+
+A clear during ``rst_n`` does nothing more than the reset: the AXI ready
+outputs are low, and an access taken before the reset ends with SLVERR and
+is not carried into the clk domain. A clearing write taken in the first
+cycle that the AXI port accepts after ``rst_n`` clears as above. Two clears
+back to back each act as above, so the counters after the second hold the
+counts from the second one's edges.
