@@ -10,3 +10,4 @@ include mk/flow_top.mk
 include tools/sim.mk
 include mk/checks.mk
 include mk/eco.mk
+include tools/eco.mk

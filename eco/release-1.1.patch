@@ -36,3 +36,31 @@
  
    reg [3:0]  state;
    reg [3:0]  next_state;
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -438,13 +438,14 @@
+    * - 0x000
+      - ``ID``
+      - RO
+-     - 0x7FCE0001
++     - 0x7FCE0002
+      - design identifier
+    * - 0x004
+      - ``CONTROL``
+      - RW
+      - 0x00000001
+-     - bit 0 enables the record export
++     - bit 0 enables the record export. Writing bit 1 = 1 clears every
++       ``STAT_*`` counter (see Statistics clear), and bit 1 reads 0.
+    * - 0x008
+      - ``EPOCH_SHIFT``
+      - RW
+@@ -634,7 +635,7 @@
+      - bypass (EXTEST is not implemented)
+    * - IDCODE
+      - 0001
+-     - 32 bits, 0x1FCE0A01
++     - 32 bits, 0x2FCE0A01
+    * - BIST_CTRL
+      - 0010
+      - 1 bit, bist_run (set on Update-DR)
