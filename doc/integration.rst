@@ -373,6 +373,30 @@ corner at a time, gives these mean arrivals at the port registers of each
 clock in run t13: ``clk`` 414.8 ps at SS and 252.2 ps at FF, ``axi_clk``
 454.2 and 269.9 ps, ``tck`` 390.6 and 248.3 ps.
 
+Clock skew
+----------
+
+The sign-off gives the top a clock skew of 189.5 ps at SS (run t13). It is
+the spread of the ``clk`` arrivals over all 5,717 sinks of the top, and its
+two ends are the divider flop that makes ``axi_clk`` and a lockup latch of
+a top chain. These are the sign-off's arrivals in func mode (shift mode
+gives the same ones)::
+
+    sink  clk  u_clock_reset.divider$_SDFF_PP1_/CLK       0.248074   (SS)
+    sink  clk  scan_lockup_0/CLK                          0.437565   (SS)
+    sink  clk  u_clock_reset.divider$_SDFF_PP1_/CLK       0.160000   (FF)
+    sink  clk  scan_lockup_0/CLK                          0.267824   (FF)
+
+The divider is clocked about 155 ps ahead of the registers. ``axi_clk``,
+which it drives through the clock mux and a tree of its own, then reaches
+the AXI registers at 454.2 ps (mean, SS), near the 414.8 ps of ``clk`` at the
+port registers. Without the
+divider the ``clk`` sinks span 34.8 ps at SS (402.8 to 437.6 ps). No
+functional path sees the 189.5 ps, because the divider's only data load in
+func mode is its own D pin. Its scan output enters
+``u_column1.req_wdata[5]`` (SI) in shift mode, a pair 174.7 ps apart at SS
+and 100.5 ps at FF, and that path carries six hold buffers for it.
+
 Resets
 ======
 

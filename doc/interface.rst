@@ -802,35 +802,62 @@ all eight partitions. It also sets the export enable from bit 0, as every
 ``CONTROL`` write does, so a write of 0x3 clears and keeps the export running,
 and a write of 0x2 clears and stops it. A write with bit 1 clear clears
 nothing. Bit 1 always reads 0. ``DROPS``, ``EXPORTED``, the timestamp, the
-epoch and the thresholds are not affected.
+epoch and the thresholds are not affected, so after a clear the ``STAT_DROP``
+counters no longer add up to ``DROPS``. A write that is not performed (SLVERR,
+for example one with ``s_axi_wstrb`` other than 4'hF) is not carried into the
+clk domain and clears nothing.
 
 The write travels down the column chain, so the clear reaches the four
 columns in successive cycles. Let the write transfer on the AXI port at clk
-edge A, which is an axi_clk edge. For partition p, in column c = p mod 4:
+edge A, which is an axi_clk edge. A value presented on edge e is the value
+that a register drives from edge e until the next edge. For partition p, in
+column c = p mod 4, the counters after the clear hold exactly the counts that
+the partition presents on its ``stat_*`` outputs on edges A + 2 + c and
+later, and nothing presented earlier. (Inside the column the counters are
+loaded with 0 on edge A + 3 + c, and a count presented on edge e is added on
+edge e + 2.)
 
-* the counters of partition p read 0 after edge A + 3 + c,
-* from then on they hold exactly the counts that the partition presents on
-  its ``stat_*`` outputs from edge A + 2 + c on, and nothing presented
-  before.
+At the ports of partition p this gives these rules.
 
-In terms of the descriptor port of partition p, a beat accepted on edge n is
-counted in ``STAT_DESC`` p after the clear when n >= A + 2 + c. The groups of
-a beat that is held by no replay, its own or an older beat's, are applied on
-edge n + 7, so their hits, new entries, evictions and cutoffs are counted
-when n >= A - 5 + c. Events of a beat held by a replay come later by the
-cycles of the hold, and evictions by the age scrub are tied to no port edge.
-``STAT_REPLAY`` and ``STAT_DROP`` count cycles and drops
-presented from edge A + 2 + c on.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Counter
+     - Counted after the clear
+   * - ``STAT_DESC``
+     - the descriptors of beats accepted on edges n >= A + 2 + c
+   * - ``STAT_HIT``, ``STAT_NEW``, ``STAT_EVICT``, ``STAT_CUT``
+     - the events of groups applied on edges >= A + 2 + c. Group i of a beat
+       accepted on edge n (i = 0, 1, ... in leader-lane order among the
+       groups of one bank) is applied on edge n + 7 + i + h, where h is the
+       number of cycles that the beat waited at stage 4 for older beats and
+       forced scrub slots. A beat held by no replay has h = 0 and one group
+       a bank, so its events count when n >= A - 5 + c.
+   * - ``STAT_REPLAY``
+     - the cycles in which stage 4 holds its beat, presented on edges
+       >= A + 2 + c
+   * - ``STAT_DROP``
+     - the drops that the partition presents on ``rec_drop`` on edges
+       >= A + 2 + c
+
+Evictions made by the age scrub and forced scrub slots are tied to no port
+edge. A testbench can check every count exactly when no replay, scrub step
+or drop falls within a few cycles of A + 2 + c, and the descriptor and group
+rules above at any load.
 
 Only one AXI access is outstanding at a time, so no statistics read is in
 flight when a clear is taken. A read that waits together with the clearing
 write is performed first and returns the count before the clear. A read taken
-after the write response returns a count made after the clear. The write
-response is given only after the clear has reached all four columns.
+after the write response travels the column chain behind the clear, so it
+returns counts made after the clear in every column.
 
-A clear during ``rst_n`` does nothing more than the reset: the AXI ready
-outputs are low, and an access taken before the reset ends with SLVERR and
-is not carried into the clk domain. A clearing write taken in the first
-cycle that the AXI port accepts after ``rst_n`` clears as above. Two clears
-back to back each act as above, so the counters after the second hold the
-counts from the second one's edges.
+No access is taken during ``rst_n``, because axi_clk stops. A clearing write
+taken before ``rst_n`` whose response has not been given when ``rst_n`` is
+asserted ends with SLVERR once axi_clk restarts, and whatever it cleared is
+cleared by the reset as well. A write that has transferred clears even when
+``s_axi_aresetn`` is asserted before its response, which is then dropped. A
+clearing write taken in the first cycle that the AXI port accepts after
+``rst_n`` or ``s_axi_aresetn`` clears as above. Two clears back to back each
+act as above, so the counters after the second hold the counts from the
+second one's edges.

@@ -1099,6 +1099,41 @@ peak. Measured on the routed partition, full load is 66.8 mW a partition
 full load, about 4.1 W/mm2 over 0.135 mm2 and twice the estimate (runs p10 and
 t10).
 
+Nearly all of the excess is in the SRAMs. The sign-off's power counts each
+SRAM at its kit model's Liberty power, where the requirements count 2.5 mW.
+The partition's power of run p13, read from the per-instance power list of
+its sign-off and grouped by cell, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Power
+   * - SRAMs (``fakeregfile_128x64``), 5.84 mW each
+     - 8
+     - 46.7 mW
+   * - flip-flops
+     - 9,381
+     - 12.4 mW
+   * - clock tree buffers and clock gates
+     - 295
+     - 4.8 mW
+   * - other logic
+     - 81,063 (taps, fill and decap included)
+     - 2.9 mW
+   * - partition
+     -
+     - 66.8 mW
+
+With 2.5 mW a SRAM the partition would draw 40.1 mW and the die about 334
+mW, 0.60 and 0.61 times the sign-off's figures. The drop figures of every
+run, which rest on the SRAM model's power, are therefore conservative by
+that excess. Scaled by those ratios as an estimate, since static drop
+follows current, the drops of run p13 and t13 become 0.24% (VDD) and 0.23%
+(VSS) in a partition and 0.26% and 0.24% at the top, and their sum at 1.25
+times peak about 0.64% and 0.59% against the 1.05% and 0.97% measured.
+
 The static drop limit is 3% per rail at 1.25 times peak power. The drops of
 the two levels add, so the limit is shared: 0.75% in a partition and 2.25% at
 the top. Drop scales with current, and the sign-off analysis runs at the
@@ -1420,3 +1455,162 @@ The BIST run needs 1,283 cycles of March C- and 128 cycles of sweep. The
 TAP access (reset, loading BIST_CTRL, waiting, loading BIST_STATUS and
 shifting out its 65 bits) takes about 170 tck cycles, or about 3,600 clk
 cycles at 21.2 clk cycles a tck cycle. The whole run is about 5,000 cycles.
+
+
+ECO for release 1.1
+===================
+
+Release 1.1 adds a clear of the statistics counters by ``CONTROL`` bit 1 and
+moves the revision registers, ``ID`` to 0x7FCE0002 and the TAP IDCODE to
+0x2FCE0A01. The Tatting-FCE Interface, Release 1.1, gives what is seen at
+the registers and the cycle of the clear at each partition. The change is
+made as an ECO on the routed top of release 1.0. The partitions, the ports,
+the floorplan, the grid, the clock tree and every 1.0 cell stay as they are.
+The RTL, the reference model and the testbench of 1.1 are release 1.0's with
+the patches in ``eco/`` applied to a copy, so that the committed sources
+still build release 1.0.
+
+Change by unit
+--------------
+
+Each column decodes the clear from its request repeater register, which
+already holds every request on its way down the column chain, so the clear
+needs no new register and reaches column c one cycle after column c - 1. The
+decode reads 13 bits of that register: ``req_valid``, ``req_write``,
+``req_addr[9:0]`` (the word address, 0x001 for ``CONTROL``) and
+``req_wdata[1]``. A write that the AXI slave does not perform never enters
+the chain. ``stat_count`` of that column is then loaded with 0, as under
+reset, while the column's input registers of the ``stat_*`` counts are not
+touched. The counters run on the ungated ``clk`` tree. In the
+AXI slave, ``rdata`` takes bit 1 in place of bit 0 of the ID term, and in the
+TAP, ``dr_shift`` captures bit 29 in place of bit 28 for IDCODE.
+
+The synthesized netlist of the patched copy (before the scan swap, the tree
+and repair), compared with release 1.0's by
+``scripts/compare_units.py`` (each combinational cell counted in the unit of
+the registers that it feeds), has the same 6,031 registers and 98 more cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells, 1.0
+     - Logic cells, 1.1
+     - Change
+   * - ``u_column0`` to ``u_column3``
+     - 12,448
+     - 12,433
+     - -15
+   * - ``u_axi``
+     - 261
+     - 263
+     - +2
+   * - ``u_tap``
+     - 210
+     - 225
+     - +15
+   * - ``u_export``
+     - 864
+     - 974
+     - +110
+   * - other units and shared logic
+     - 1,261
+     - 1,247
+     - -14
+   * - registers, all units
+     - 6,031
+     - 6,031
+     - 0
+   * - all cells
+     - 21,075
+     - 21,173
+     - +98
+
+Only the columns, the AXI slave and the TAP change in the RTL. The other
+differences come from synthesis, which restructures logic across the whole
+top when any of it changes, and an ECO does not take them over.
+
+Planned cells and nets
+----------------------
+
+The ECO adds the change as its own cells. Every 1.0 cell keeps its place and
+its connections, except that a changed register's functional D pin is taken
+through a new gate. The scan flops (``SDFHx1``) hold the scan mux inside the
+cell, so the gate sits ahead of that mux and the shift path from SI is
+unchanged. A register output that the new logic reads gets a buffer beside
+the register, so that the 1.0 path from it gains the load of one input pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Nets
+   * - counter bits, 4 x 448, each D through an AND2 with keep
+     - 1,792
+     - 3,584 (the old D net and the new one)
+   * - clear decode, 4 columns x (13 buffers at the request register, 7
+       gates)
+     - 80
+     - 132 (13 register outputs, 13 buffer outputs, 7 gate outputs, each
+       column)
+   * - keep distribution, 4 columns x (1 trunk, 4 branch and 32 leaf
+       buffers)
+     - 148
+     - 148
+   * - ``ID`` (3 buffers, 5 gates)
+     - 8
+     - 13
+   * - IDCODE (8 buffers, 10 gates)
+     - 18
+     - 28
+   * - total
+     - 2,046
+     - 3,905 (1,859 nets of 1.0 whose pins change and 2,046 new ones)
+
+Each leaf buffer drives up to 16 counter bits, which the ECO groups by
+halving each set across its longer side, and each branch buffer a quarter of
+the column's bits. On the routed 1.0 top the first trial with a single
+driver for 32 leaves missed setup by 7 ps on the clear path from
+``u_column2.req_addr[4]``, and the branch level closed it (runs e02, e03).
+
+Scan and timing
+---------------
+
+The ECO adds no register, so the chains, their lengths and their order are
+those of release 1.0. The new gates are combinational and sit between scan
+flops of the top chains, which capture them in capture mode. The chain
+description is written from the ECO'd database, and the TAP description
+from the interface of 1.1, in which only the IDCODE differs.
+
+The clear path runs from a column's request registers to its counters in one
+clk cycle, as every other path of the column does, and needs no exception.
+The counters' own increment paths also pass the new AND2. In func mode at
+SS, before sign-off, the worst of them had +17.1 ps (``u_column2``,
+``stat_count[0]`` bit 1 to bit 31), where 1.0 had +47.7 ps on the same path,
+and the worst clear path +43.2 ps (from ``u_column2.req_addr[4]``), in run
+e03.
+
+ECO targets
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells added
+     - at most 2,100
+     - the 2,046 planned cells, and 54 for buffers that a repair of the
+       ECO's nets may add
+   * - cells moved
+     - 0
+     - every 1.0 cell keeps its place
+   * - nets rerouted
+     - at most 4,300
+     - the 3,905 planned nets and 10% for neighbours that the router
+       moves aside
+
+The ECO's sign-off configuration keeps the limits of release 1.0 and holds
+the ports, pins, pin order, outline and placement to the routed 1.0 top.
