@@ -4,11 +4,12 @@
 CHECK_DIR := build/checks
 
 # The checks read the committed bench, top RTL and interface document unless
-# CHECK_SOURCE names a patched copy of them (release 1.1), and the top's
-# sign-off report under TOP_SIGNOFF.
+# CHECK_SOURCE names a patched copy of them (release 1.1), the top's layout
+# in CHECK_TOP_DIR, and the top's sign-off report under TOP_SIGNOFF.
 CHECK_SOURCE ?=
 CHECK_FROM := $(if $(CHECK_SOURCE),$(CHECK_SOURCE)/)
 TOP_SIGNOFF ?= $(TOP)
+CHECK_TOP_DIR ?= $(TOP_DIR)
 PYTHON ?= python3 -B
 
 # Each level is checked at its latest stage: the final database once the
@@ -17,19 +18,19 @@ PYTHON ?= python3 -B
 # path, for which the flow has no rules.
 BUILT := $(CURDIR)
 PART_CHECK_STAGE ?= $(if $(wildcard $(PART_DIR)/final.def),final,4_place)
-TOP_CHECK_STAGE ?= $(if $(wildcard $(TOP_DIR)/final.def),final,4_place)
+TOP_CHECK_STAGE ?= $(if $(wildcard $(CHECK_TOP_DIR)/final.def),final,4_place)
 PART_CHECK_DEF ?= $(BUILT)/$(PART_DIR)/$(PART_CHECK_STAGE).def
 PART_CHECK_NETLIST ?= $(BUILT)/$(PART_DIR)/$(PART_CHECK_STAGE).v
 PART_CHECK_DATABASE ?= $(BUILT)/$(PART_DIR)/$(PART_CHECK_STAGE).odb
-TOP_CHECK_DEF ?= $(BUILT)/$(TOP_DIR)/$(TOP_CHECK_STAGE).def
-TOP_CHECK_NETLIST ?= $(BUILT)/$(TOP_DIR)/$(TOP_CHECK_STAGE).v
+TOP_CHECK_DEF ?= $(BUILT)/$(CHECK_TOP_DIR)/$(TOP_CHECK_STAGE).def
+TOP_CHECK_NETLIST ?= $(BUILT)/$(CHECK_TOP_DIR)/$(TOP_CHECK_STAGE).v
 # the partition's abstract that the top was built with
 PART_CHECK_LEF ?= $(BUILT)/$(TOP_PART_LEF)
 
 # parasitics of the final stage, one file a corner and level
 CHECK_CORNERS := slow fast
 PART_CHECK_SPEF = $(if $(filter final,$(PART_CHECK_STAGE)),$(BUILT)/$(PART_DIR)/final_$(1).spef)
-TOP_CHECK_SPEF = $(if $(filter final,$(TOP_CHECK_STAGE)),$(BUILT)/$(TOP_DIR)/final_$(1).spef)
+TOP_CHECK_SPEF = $(if $(filter final,$(TOP_CHECK_STAGE)),$(BUILT)/$(CHECK_TOP_DIR)/final_$(1).spef)
 
 # the kit's Liberty as the flow copied it, at each corner
 CHECK_KIT_LIBS := $(addprefix $(BUILT)/,$(KIT_LIBS))
@@ -46,7 +47,7 @@ checks: check-top-sources scan-description scan-shift four-state bist-netlist fl
 
 # chain and TAP descriptions for product test
 PART_HANDOFF := $(PART_DIR)/handoff
-TOP_HANDOFF := $(TOP_DIR)/handoff
+TOP_HANDOFF := $(CHECK_TOP_DIR)/handoff
 DESCRIPTION_SCRIPTS := scripts/write_scan_description.py scripts/layout_db.py
 
 scan-description: $(PART_HANDOFF)/scan_chains.txt $(TOP_HANDOFF)/scan_chains.txt

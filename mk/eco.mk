@@ -117,10 +117,10 @@ signoff-eco: eco-final eco-gds eco-synth
 	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco -j $(SIGNOFF_TOP_THREADS) --record
 
 # The project's checks run on the ECO'd top as on 1.0, in a second make with
-# the top's build folder, the checks' folder, the patched RTL, bench and
+# the ECO'd layout, its own checks' folder, the patched RTL, bench and
 # interface, and the ECO's sign-off report in place of 1.0's. The grid's feed
 # points are 1.0's, which check-top-sources holds to the committed copy.
-ECO_CHECK_VARS := TOP_DIR=$(ECO_TOP_DIR) CHECK_DIR=$(ECO_DIR)/checks CHECK_SOURCE=$(ECO_SRC) \
+ECO_CHECK_VARS := CHECK_TOP_DIR=$(ECO_TOP_DIR) CHECK_DIR=$(ECO_DIR)/checks CHECK_SOURCE=$(ECO_SRC) \
   TOP_SIGNOFF=$(TOP)_eco
 
 .PHONY: checks-eco

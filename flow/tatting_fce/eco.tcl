@@ -160,7 +160,7 @@ for {set column 0} {$column < 4} {incr column} {
     [list A [tapped_output $unit.req_valid] B [tapped_output $unit.req_write] \
        C [tapped_output $unit.req_addr\[0\]] D [tapped_output $unit.req_wdata\[1\]]]]
   set upper_nonzero [add_cell INVx1_ASAP7_75t_R eco_${unit}_clear_addr_inv $anchor [list A $upper_zero]]
-  set keep [add_cell OR2x2_ASAP7_75t_R eco_${unit}_stat_keep $anchor [list A $other_false B $upper_nonzero]]
+  set keep [add_cell OR2x6_ASAP7_75t_R eco_${unit}_stat_keep $anchor [list A $other_false B $upper_nonzero]]
 
   set counters {}
   foreach name [dict keys $registers] {
@@ -171,7 +171,10 @@ for {set column 0} {$column < 4} {incr column} {
   if {[llength $counters] != 448} {
     error "eco: $unit has [llength $counters] counter bits, 448 expected"
   }
-  set trunk [add_cell BUFx12f_ASAP7_75t_R eco_${unit}_stat_keep_trunk $anchor [list A $keep]]
+  # The trunk stands at the centre of the column's counters. At the decode,
+  # 125 um from its farthest branch, it gave that branch 337 ps of input
+  # slew against 320 (run e04).
+  set trunk [add_cell BUFx12f_ASAP7_75t_R eco_${unit}_stat_keep_trunk [centre_of $counters] [list A $keep]]
   set leaves 0
   set branch_index 0
   foreach branch_group [bisect $counters [expr {[llength $counters] / 4}]] {
@@ -195,7 +198,7 @@ for {set column 0} {$column < 4} {incr column} {
 # revision registers
 # ID moves from 0x7FCE0001 to 0x7FCE0002. In STATE_READ_ACCEPT (3'd1) rdata
 # takes the ID term, so bit 0 loses it there and bit 1 gains it.
-set anchor [location_of [register u_axi.rdata\[0\]]]
+set anchor [centre_of [lmap name {u_axi.state[0] u_axi.state[1] u_axi.state[2]} {register $name}]]
 set state_high [add_cell NAND2x1_ASAP7_75t_R eco_u_axi_read_accept_upper $anchor \
   [list A [tapped_output u_axi.state\[1\]] B [tapped_output u_axi.state\[2\]]]]
 set read_accept [add_cell NOR2x1_ASAP7_75t_R eco_u_axi_read_accept $anchor \
@@ -207,19 +210,35 @@ gate_d_pin [register u_axi.rdata\[0\]] AND2x2_ASAP7_75t_R eco_u_axi_rdata_0_id [
 
 # IDCODE moves from 0x1FCE0A01 to 0x2FCE0A01. In CAPTURE_DR (4'h6) with
 # IDCODE (4'b0001) selected, dr_shift bit 28 captures 0 and bit 29 captures 1.
-set anchor [location_of [register u_tap.dr_shift\[28\]]]
+# The decode stands among the TAP's state and instruction registers, and
+# strong buffers at a third and two thirds of the way carry its result to
+# dr_shift, about 200 um away. With the decode beside dr_shift, the inputs
+# from the instruction register reached 614 ps of slew against 320 (run e04),
+# and with one buffer at the decode, its load pins 348 ps (run e05).
+set capture_sources {u_tap.state[3] 0 u_tap.state[2] 1 u_tap.state[1] 1 u_tap.state[0] 0
+                     u_tap.instruction[3] 0 u_tap.instruction[2] 0 u_tap.instruction[1] 0
+                     u_tap.instruction[0] 1}
+set anchor [centre_of [lmap {name value} $capture_sources {register $name}]]
 set true_bits {}
-foreach {name value} {u_tap.state[3] 0 u_tap.state[2] 1 u_tap.state[1] 1 u_tap.state[0] 0
-                      u_tap.instruction[3] 0 u_tap.instruction[2] 0 u_tap.instruction[1] 0
-                      u_tap.instruction[0] 1} {
+foreach {name value} $capture_sources {
   set net [tapped_output $name]
   if {$value} {
     set net [add_cell INVx1_ASAP7_75t_R eco_[string map {. _ [ _ ] {}} $name]_true $anchor [list A $net]]
   }
   lappend true_bits $net
 }
-set capture_idcode [and_tree eco_u_tap_capture_idcode $true_bits $anchor]
-set no_capture_idcode [add_cell INVx1_ASAP7_75t_R eco_u_tap_capture_idcode_inv $anchor [list A $capture_idcode]]
+set capture_idcode [add_cell BUFx12f_ASAP7_75t_R eco_u_tap_capture_idcode_drive $anchor \
+  [list A [and_tree eco_u_tap_capture_idcode $true_bits $anchor]]]
+lassign $anchor anchor_x anchor_y
+lassign [location_of [register u_tap.dr_shift\[28\]]] target_x target_y
+foreach step {1 2} {
+  set x [expr {$anchor_x + ($target_x - $anchor_x) * $step / 3}]
+  set y [expr {$anchor_y + ($target_y - $anchor_y) * $step / 3}]
+  set capture_idcode [add_cell BUFx12f_ASAP7_75t_R eco_u_tap_capture_idcode_repeat$step [list $x $y] \
+    [list A $capture_idcode]]
+}
+set no_capture_idcode [add_cell INVx1_ASAP7_75t_R eco_u_tap_capture_idcode_inv \
+  [list $target_x $target_y] [list A $capture_idcode]]
 gate_d_pin [register u_tap.dr_shift\[28\]] AND2x2_ASAP7_75t_R eco_u_tap_dr_shift_28_idcode [list A D B $no_capture_idcode]
 gate_d_pin [register u_tap.dr_shift\[29\]] OR2x2_ASAP7_75t_R eco_u_tap_dr_shift_29_idcode [list A D B $capture_idcode]
 
