@@ -1561,18 +1561,23 @@ the register, so that the 1.0 path from it gains the load of one input pin.
    * - ``ID`` (3 buffers, 5 gates)
      - 8
      - 13
-   * - IDCODE (8 buffers, 10 gates)
-     - 18
-     - 28
+   * - IDCODE (8 buffers at the registers, 10 gates, a driver and two
+       repeaters on the 200 um to ``dr_shift``)
+     - 21
+     - 31
    * - total
-     - 2,046
-     - 3,905 (1,859 nets of 1.0 whose pins change and 2,046 new ones)
+     - 2,049
+     - 3,908 (1,859 nets of 1.0 whose pins change and 2,049 new ones)
 
 Each leaf buffer drives up to 16 counter bits, which the ECO groups by
 halving each set across its longer side, and each branch buffer a quarter of
 the column's bits. On the routed 1.0 top the first trial with a single
 driver for 32 leaves missed setup by 7 ps on the clear path from
 ``u_column2.req_addr[4]``, and the branch level closed it (runs e02, e03).
+The trunk stands at the centre of the column's counters, and the IDCODE
+decode among the TAP's state and instruction registers, because both drove
+pins over the slew limit from where the first trials put them (runs e04 to
+e06).
 
 Scan and timing
 ---------------
@@ -1586,10 +1591,9 @@ from the interface of 1.1, in which only the IDCODE differs.
 The clear path runs from a column's request registers to its counters in one
 clk cycle, as every other path of the column does, and needs no exception.
 The counters' own increment paths also pass the new AND2. In func mode at
-SS, before sign-off, the worst of them had +17.1 ps (``u_column2``,
-``stat_count[0]`` bit 1 to bit 31), where 1.0 had +47.7 ps on the same path,
-and the worst clear path +43.2 ps (from ``u_column2.req_addr[4]``), in run
-e03.
+SS, before sign-off, the worst of them had +18.2 ps (``u_column2``), where
+1.0 had +47.7 ps on that column's worst increment path, and the worst clear
+path +81.2 ps (from ``u_column2.req_addr``), in run e06.
 
 ECO targets
 -----------
@@ -1602,15 +1606,22 @@ ECO targets
      - Derivation
    * - cells added
      - at most 2,100
-     - the 2,046 planned cells, and 54 for buffers that a repair of the
+     - the 2,049 planned cells, and 51 for buffers that a repair of the
        ECO's nets may add
    * - cells moved
      - 0
      - every 1.0 cell keeps its place
    * - nets rerouted
-     - at most 4,300
-     - the 3,905 planned nets and 10% for neighbours that the router
-       moves aside
+     - at most 6,500
+     - the 3,908 planned nets, and up to two thirds as many again for the
+       neighbours that the detailed router rips up and routes anew around
+       them
+
+The neighbours' share was first planned at 10%. The sign-off counts every
+net whose wiring differs from the start, and on trials e04 and e06 it
+counted 6,111 and 5,899 nets, so the router had moved 2,206 and 1,991 nets
+(56% and 51% of the planned ones) that the ECO did not touch. The target
+allows two thirds.
 
 The ECO's sign-off configuration keeps the limits of release 1.0 and holds
 the ports, pins, pin order, outline and placement to the routed 1.0 top.

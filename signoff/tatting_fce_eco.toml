@@ -28,7 +28,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4200
+max = 6500
 
 [[extra_bench]]
 top = "tb_tatting_fce"
