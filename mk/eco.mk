@@ -29,7 +29,8 @@ $(ECO_DIR)/src/.applied: $(ECO_DIR)/src.sum
 eco-source: $(ECO_DIR)/src/.applied
 
 # the ECO stage: a copy of the routed 1.0 top edited in place, with the new
-# cells legalized around locked 1.0 cells and the touched nets rerouted
+# cells legalized around locked 1.0 cells and the touched nets rerouted; the
+# grid is 1.0's, so the abstract takes 1.0's bump landings
 ECO_STAGE_INPUTS := $(TOP_DIR)/final.odb $(TOP_SCRIPTS)/eco.tcl $(TOP_CONSTRAINTS) $(TOP_COMMON)
 
 $(ECO_DIR)/6_route.sum: $(ECO_STAGE_INPUTS) FORCE
@@ -41,6 +42,7 @@ $(ECO_TOP_DIR)/6_route.odb: $(ECO_DIR)/6_route.sum $(KIT_LIBS_FAST)
 	@mkdir -p $(ECO_TOP_DIR)/logs $(ECO_TOP_DIR)/reports
 	$(TOP_ENV) BUILD_DIR=$(ECO_TOP_DIR) ECO_START=$(TOP_DIR)/final.odb \
 	  $(PNR_RUN) -log $(ECO_TOP_DIR)/logs/6_route.log $(TOP_SCRIPTS)/eco.tcl
+	cp $(TOP_DIR)/reports/bump_sources.toml $(ECO_TOP_DIR)/reports/
 
 # final database, netlist and parasitics, by the top's own final stage
 ECO_FINAL_FILES := $(addprefix $(ECO_TOP_DIR)/,final.odb final.def final.v $(foreach corner,slow typical fast,final_$(corner).spef))
