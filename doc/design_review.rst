@@ -268,3 +268,130 @@ cases hold:
      - The specification names the figures as those of the sign-off
        analysis.
      - Tatting-FCE Specification, Power, Derivation
+
+
+ECO for release 1.1
+===================
+
+The interface change of release 1.1 (Tatting-FCE Interface, Release 1.1)
+and the specification's ECO section were reviewed by reviewers who had no
+part in them and were given only the requirements and those two texts. They
+worked a clear at each partition in the cycle of a statistics event, a clear
+during ``rst_n`` and in the first cycle after it, two clears back to back, a
+clear meeting a statistics read and scan shift through what the ECO adds,
+and recomputed the plan's cell and net counts, which added up. The rows
+below are the faults that they showed, with the change that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A scrub eviction, a replay cycle or a drop presented near edge
+       A + 2 + c cannot be placed on either side of the clear from the
+       ports, so ``STAT_EVICT``, ``STAT_REPLAY`` and ``STAT_DROP`` near a
+       clear allow two values.
+     - serious
+     - The interface defines a value presented on an edge, gives a rule for
+       each counter, and states that scrub events are tied to no port edge
+       and that exact counts hold where no replay, scrub step or drop falls
+       near the clear.
+     - ``+test=clear`` (exact counts of all seven counters of every
+       partition; ``STAT_REPLAY`` as a range across replayed beats)
+   * - E2
+     - The two timing rules ("read 0 after edge A + 3 + c" and "count what
+       is presented from A + 2 + c") agree only if one register stands
+       between the ``stat_*`` outputs and the counters, which no document
+       said.
+     - major
+     - The interface gives the column's input register (a count presented
+       on edge e is added on edge e + 2), and the specification says that
+       only ``stat_count`` is cleared.
+     - ``+test=clear``, whose exact counts fail with the clear one edge
+       early or late
+   * - E3
+     - A beat with two groups on one bank accepted at A - 6 issues them on
+       successive cycles, so one group counts and one does not, where
+       "later by the cycles of the hold" moved both.
+     - major
+     - The interface gives each group's edge, n + 7 + i + h.
+     - ``+test=clear``, clear among replayed beats (the five event counters
+       exact)
+   * - E4
+     - No write is taken during ``rst_n``, and a clearing write already
+       carried into the clk domain was said not to be.
+     - major
+     - The interface states that a clearing write met by ``rst_n`` ends with
+       SLVERR and that the reset clears whatever it cleared.
+     - ``+test=clear_reset``
+   * - E5
+     - A clearing write followed by ``s_axi_aresetn`` before its response had
+       no stated outcome.
+     - major
+     - The interface states that a transferred write clears and its response
+       is dropped.
+     - not covered by a bench run (open)
+   * - E6
+     - Every counter's increment path now passes the new AND2, and only the
+       clear path's timing was given.
+     - major
+     - The specification gives the worst increment path beside the clear
+       path.
+     - runs e03 to e06, and the sign-off ``slack`` of the ECO'd top
+   * - E7
+     - The unit table's columns of logic cells add up to 15,044 and 15,142,
+       not the totals, which include the registers.
+     - minor
+     - A row of registers (6,031 in both).
+     - Tatting-FCE Specification, ECO for release 1.1
+   * - E8
+     - A write that the slave does not perform (``s_axi_wstrb`` other than
+       4'hF) would clear if it travelled the column chain, and the decode's
+       inputs were not named.
+     - major
+     - The specification names the 13 decode bits and the interface states
+       that a write not performed never enters the chain.
+     - not covered by a bench run (open); the slave's existing SLVERR cases
+       run in ``+test=axi``
+   * - E9
+     - Counter flops behind a clock gate that opens only on a nonzero
+       increment would not take the clear.
+     - major
+     - The specification states that the counters run on the ungated tree.
+     - the ECO'd netlist, in which all 1,792 counter flops hang on leaf nets
+       of the ``clk`` tree (run e03)
+   * - E10
+     - "The write response is given only after the clear has reached all
+       four columns" names no edge.
+     - minor
+     - Replaced by the port-visible rule: a read taken after the response
+       follows the clear down the chain.
+     - ``+test=clear`` (a read after the response returns counts after the
+       clear)
+   * - E11
+     - A gate ahead of a separate scan mux would shift zeros through the
+       counters.
+     - minor
+     - The specification says that the gate drives the scan cell's
+       functional D, ahead of the mux inside ``SDFHx1``.
+     - ``make checks-eco`` scan shift through all 36 chains, and the
+       sign-off ``equiv`` and ``rtl`` checks
+   * - E12
+     - The cell target had no room for a repair buffer, and the net target
+       mixed nets of 1.0 with new ones.
+     - minor
+     - The cell target allows 51 repair buffers, and the net plan is split
+       into 1,859 nets of 1.0 and the new ones.
+     - sign-off ``goals`` of the ECO'd top
+   * - E13
+     - A clearing write in the first cycle after ``rst_n`` changes no count,
+       because no event happens before the sweep ends.
+     - minor
+     - None in the design. The test checks its response and its export
+       stop.
+     - ``+test=clear_reset``
