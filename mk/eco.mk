@@ -129,3 +129,10 @@ ECO_CHECK_VARS := CHECK_TOP_DIR=$(ECO_TOP_DIR) CHECK_DIR=$(ECO_DIR)/checks CHECK
 checks-eco: $(ECO_DIR)/src/.applied
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-description scan-shift four-state bist-netlist \
 	  flat-timing targets
+
+# picture of the cells that the ECO added, over the partitions' outlines
+ECO_PICTURE := doc/images/$(TOP)_eco_cells.svg
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP_DIR)/final.def
+	@mkdir -p $(dir $(ECO_PICTURE))
+	python3 -B scripts/eco_picture.py --def $< --lef $(TOP_PART_LEF) --out $(ECO_PICTURE)
