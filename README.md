@@ -10,11 +10,36 @@ the timestamp and statistics, the record export and the test controller.
 
 ![The routed top of the closing run t13: eight partitions in two rows around the spine](doc/images/tatting_fce_routed.png)
 
-**Both levels are signed off.** The closing `make signoff` (runs p13 and
-t13, commit edc63ef, from a clean checkout and an empty build folder) gave
-SIGNOFF PASS for `fce_partition` and for `tatting_fce`, and every one of the
-project's own checks passed on its layouts. The release runs (`signoff run --release`)
-gave SIGNOFF PASS at both levels, and release 1.0 is made on that commit.
+**Release 1.0 is signed off at both levels; release 1.1 is not yet.** The
+closing `make signoff` of release 1.0 (runs p13 and t13, commit edc63ef,
+from a clean checkout and an empty build folder) gave SIGNOFF PASS for
+`fce_partition` and for `tatting_fce`, and every one of the project's own
+checks passed on its layouts. Release 1.1 adds a clear of the statistics
+counters and new revision values as an ECO on the routed top of 1.0 (see
+Release 1.1). Its closing `make signoff` on commit 48e80b3 (runs p14, t14
+and e07) has passed the partition (SIGNOFF PASS, figures equal to p13's)
+and the partition's release run; the sign-off of both tops and the ECO's
+release run were still running when this README was written.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional change, made by the ECO
+route: `CONTROL` bit 1 clears every statistics counter of every partition,
+`ID` reads 0x7FCE0002 and the TAP IDCODE is 0x2FCE0A01 (Tatting-FCE
+Interface, Release 1.1). The committed RTL, bench and scripts of 1.0 stay
+as they were, so `make` still builds 1.0. The RTL, reference-model and
+bench change is one patch, `eco/release-1.1.patch`, which make applies to a
+copy under `build/eco/src`. The ECO itself is a scripted stage on the
+routed 1.0 top (`flow/tatting_fce/eco.tcl`, `make eco`): 2,049 cells placed
+on free sites next to the pins that they serve, no 1.0 cell moved, and the
+touched nets rerouted. Its sign-off configuration is
+`signoff/tatting_fce_eco.toml`, with the locked limits, a `[frozen]` table
+whose start is the rebuilt 1.0 top, and its own targets on cells added,
+cells moved and nets rerouted (Tatting-FCE Specification, ECO for release
+1.1). The trials are recorded in `runs/e01-e03-eco-clear-path.rst` and
+`runs/e04-e06-eco-slews.rst`.
+
+![Cells that the ECO of release 1.1 added (red), over the eight partitions](doc/images/tatting_fce_eco_cells.svg)
 
 ## Release 1.0
 
@@ -110,14 +135,27 @@ Open items and known limits:
   traffic (Tatting-FCE Specification, Test).
 - Scan capture is checked by the timing sign-off of the capture mode only;
   no capture pattern has been simulated on the netlists.
-- The sign-off DRC judges a sample of windows (see Release 1.0); other
-  windows can be drawn with `--seed`, and none has been.
-- One top mutant survives the design's own bench, which a release counts:
-  bit 65 of the BIST status synchronizer (`u_test.u_status_sync`) stuck at 0
-  (`rtl/lib/fce_sync.v`, line 15). Only the extra bench run with a stuck bit
-  in every SRAM (`+test=bist_fault`) sets that fail bit and catches it. The
-  release bar (85%) passed at 96.7%; a run of the design's own bench that
-  reads a failing macro's bit through the TAP is still to be written.
+- The sign-off DRC judges a sample of windows. On the partition one draw
+  has run (36 of its 162 windows), and on the 1.0 top one draw (278 of
+  1,387). On the ECO'd top three draws have run on its layout, the default
+  one and `--seed 2` and `--seed 3` (each 278 windows, no marker beyond the
+  stock rules); by the positions of the windows' input files they cover
+  about 540 distinct windows, 39% of the die. The rest of each die has not
+  been checked by the deck.
+- One top mutant survives the design's own bench, which a release counts,
+  in both releases: bit 65 of the BIST status synchronizer
+  (`u_test.u_status_sync`) stuck at 0 (`rtl/lib/fce_sync.v`, line 15). Only
+  the extra bench run with a stuck bit in every SRAM (`+test=bist_fault`)
+  sets that fail bit and catches it. The release bar (85%) passed at 96.7%.
+  A run of the design's own bench that holds one SRAM's read data at 0
+  during BIST and reads the fail bit through the TAP caught the mutant,
+  planted by hand in a scratch copy, but the sign-off's design check rejects a bench that reaches
+  inside the design (`bench/inside`), so it is not in the bench and the
+  better test is still missing.
+- Release 1.1: two outcomes that the interface states are not covered by a
+  bench run, a clearing write whose response `s_axi_aresetn` drops (it
+  clears) and a clearing write that the slave does not perform (it clears
+  nothing) (review items E5 and E8 in `doc/design_review.rst`).
 - Hold at the top is +3.4 ps at its worst corner in sign-off, where the
   partitions count by their timing models; across the boundary, flat timing
   gives +16.5 ps.
