@@ -430,6 +430,11 @@ func mode is its own D pin. Its scan output enters
 ``u_column1.req_wdata[5]`` (SI) in shift mode, a pair 174.7 ps apart at SS
 and 100.5 ps at FF, and that path carries six hold buffers for it.
 
+The ECO'd top of release 1.1 reads the same (run e07): a skew of 189.8 ps
+between the same two sinks at SS (0.248349 and 0.438111 ns), 35.0 ps over
+the ``clk`` sinks without the divider, and the divider's scan pair 175.0 ps
+apart at SS and 100.6 ps at FF. The ECO added no clock sink.
+
 Resets
 ======
 
@@ -814,9 +819,15 @@ README, sections Release 1.0 and Status. The ones that concern the chip team
 are these.
 
 * The sign-off DRC ran the kit's deck on a sample of windows, 36 of 162 at
-  the partition and 278 of 1,387 at the top, and did not judge the markers in
-  the rules that the kit's stock blocks break too. The chip's own DRC of the
-  merged layout covers the rest.
+  the partition and 278 of 1,387 at the 1.0 top, and did not judge the
+  markers in the rules that the kit's stock blocks break too. On the ECO'd
+  top of release 1.1 three draws ran (the sign-off's and ``--seed`` 2 and 3)
+  and covered about 540 windows, 39% of the die, with no marker beyond the
+  stock rules (run e07). The chip's own DRC of the merged layout covers the
+  rest.
+* Release 1.1 was signed off in run e07 (commit 48e80b3). Its setup margin
+  is +30.7 ps against +60.8 ps in 1.0, on a counter's increment path, which
+  the clear's gate lengthens.
 * Hold at the top is +3.4 ps at the worst corner in the top's sign-off, where
   the partition counts by its timing model, and +16.5 ps across the boundary
   in flat timing (``make flat-timing``, run t13).

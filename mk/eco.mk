@@ -56,8 +56,8 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(TOP_PART_GDS) flow/common/s
 	  $(LAYOUT_PYTHON) flow/common/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $< $@ \
 	  > $(ECO_TOP_DIR)/logs/stream.log 2>&1 || { tail -n 20 $(ECO_TOP_DIR)/logs/stream.log; exit 1; }
 
-.PHONY: eco eco-final eco-gds
-eco: $(ECO_TOP_DIR)/6_route.odb
+.PHONY: top-eco eco-final eco-gds
+top-eco: $(ECO_TOP_DIR)/6_route.odb
 eco-final: $(ECO_FINAL_FILES)
 eco-gds: $(ECO_TOP_DIR)/final.gds
 

@@ -28,3 +28,12 @@ p12-partition-closing,final,16.0,0.0,5.6,0,0,14484,"make signoff on e616da9 (lay
 t12-top-closing,final,64.8,0.0,3.8,0,,134632,"same run: FAIL on electrical alone, 346 ps at two partitions' test_mode pins against 320 (the net held constant for the last slew repair and the router); scan wiring 3.50%; stopped in DRC; slack from its timing reports"
 p13-partition-closing,final,16.0,0.0,5.6,0,0,14484,"closing make signoff on edc63ef: SIGNOFF PASS, figures equal to p12's; release run SIGNOFF PASS"
 t13-top-closing,final,60.8,0.0,3.4,0,0,134632,"closing make signoff on edc63ef: SIGNOFF PASS; test_mode freed for the last slew repair; IR 0.431% VDD, 0.398% VSS at 548.0 mW; scan wiring 3.50%; every project check passed; release run SIGNOFF PASS"
+e01-eco-first-trial,eco,-70.3,-1690.5,25.1,0,0,,"ECO of release 1.1 on the routed 1.0 top; flow report, func SS; decode on the request registers' own outputs; u_column2.req_addr[4] to local_data missed by 70 ps"
+e02-eco-taps,eco,-6.9,-52.6,24.6,0,0,,"buffers beside every register that the ECO reads; one keep trunk for 32 leaves missed the clear path by 7 ps"
+e03-eco-branches,eco,17.1,0.0,24.4,0,0,,"branch level of four buffers a column; 2,046 cells added, 3,905 nets touched"
+e04-eco-first-signoff,final,28.4,0.0,2.0,,0,134632,"sign-off of e03 without the function group: FAIL on electrical alone, 8 pins over the slew limit at the IDCODE decode and a column trunk; frozen, equiv, rtl and slack passed; nets rerouted 6,111"
+e05-eco-decode-moved,eco,19.0,0.0,25.1,0,0,,"IDCODE decode among the TAP registers, trunk at the counters' centre; flow analysis: two pins at 348 ps against 320"
+e06-eco-repeaters,eco,18.2,0.0,25.7,0,0,,"two repeaters on the IDCODE result; no ECO pin over the slew limit; sign-off frozen and electrical passed; 2,049 cells added, nets rerouted 5,899; DRC draws --seed 2 and 3 passed"
+p14-partition-release-1.1,final,16.0,0.0,5.6,0,0,14484,"closing make signoff of release 1.1 on 48e80b3: SIGNOFF PASS, figures equal to p13's; release run SIGNOFF PASS"
+t14-top-release-1.1,final,60.8,0.0,3.4,0,0,134632,"same run, the 1.0 top rebuilt: SIGNOFF PASS, final DEF equal to t13's"
+e07-eco-release-1.1,final,30.7,0.0,3.6,0,0,134632,"same run, the ECO'd top: SIGNOFF PASS, 30 passed; 2,049 cells added, 0 moved, 5,899 nets rerouted; IR 0.431% VDD, 0.398% VSS; final DEF equal to e06's"

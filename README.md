@@ -10,16 +10,13 @@ the timestamp and statistics, the record export and the test controller.
 
 ![The routed top of the closing run t13: eight partitions in two rows around the spine](doc/images/tatting_fce_routed.png)
 
-**Release 1.0 is signed off at both levels; release 1.1 is not yet.** The
-closing `make signoff` of release 1.0 (runs p13 and t13, commit edc63ef,
-from a clean checkout and an empty build folder) gave SIGNOFF PASS for
-`fce_partition` and for `tatting_fce`, and every one of the project's own
-checks passed on its layouts. Release 1.1 adds a clear of the statistics
-counters and new revision values as an ECO on the routed top of 1.0 (see
-Release 1.1). Its closing `make signoff` on commit 48e80b3 (runs p14, t14
-and e07) has passed the partition (SIGNOFF PASS, figures equal to p13's)
-and the partition's release run; the sign-off of both tops and the ECO's
-release run were still running when this README was written.
+**Both releases are signed off.** The closing `make signoff` of release 1.1
+(runs p14, t14 and e07, commit 48e80b3, from a clean checkout and an empty
+build folder) rebuilt release 1.0 at both levels and the ECO of release 1.1
+on the routed 1.0 top, and gave SIGNOFF PASS for `fce_partition`, for
+`tatting_fce` of release 1.0 and for the ECO'd `tatting_fce` of release 1.1
+(`runs/p14-t14-e07-release-1.1.rst`). Release 1.0 stays as signed off in
+runs p13 and t13 (commit edc63ef), and the same run rebuilt it exactly.
 
 ## Release 1.1
 
@@ -30,7 +27,7 @@ Interface, Release 1.1). The committed RTL, bench and scripts of 1.0 stay
 as they were, so `make` still builds 1.0. The RTL, reference-model and
 bench change is one patch, `eco/release-1.1.patch`, which make applies to a
 copy under `build/eco/src`. The ECO itself is a scripted stage on the
-routed 1.0 top (`flow/tatting_fce/eco.tcl`, `make eco`): 2,049 cells placed
+routed 1.0 top (`flow/tatting_fce/eco.tcl`, `make top-eco`): 2,049 cells placed
 on free sites next to the pins that they serve, no 1.0 cell moved, and the
 touched nets rerouted. Its sign-off configuration is
 `signoff/tatting_fce_eco.toml`, with the locked limits, a `[frozen]` table
@@ -40,6 +37,31 @@ cells moved and nets rerouted (Tatting-FCE Specification, ECO for release
 `runs/e04-e06-eco-slews.rst`.
 
 ![Cells that the ECO of release 1.1 added (red), over the eight partitions](doc/images/tatting_fce_eco_cells.svg)
+
+The picture is drawn by `make eco-picture` (`scripts/eco_picture.py`) from
+the ECO'd DEF, which equals that of run e07.
+
+| Level | `make signoff` on 48e80b3 (with `--record`) | `signoff run --release` |
+|---|---|---|
+| `fce_partition` | SIGNOFF PASS, 28 passed, 6 not applicable (p14) | SIGNOFF PASS, 29 passed (record included) |
+| `tatting_fce`, release 1.0 | SIGNOFF PASS, 29 passed, 5 not applicable (t14) | see Release 1.0 |
+| `tatting_fce`, release 1.1 (`signoff/tatting_fce_eco.toml`) | SIGNOFF PASS, 30 passed, 4 not applicable (e07) | running when this README was written |
+
+| Target of release 1.1 | Specification | Measured (run e07) | Status |
+|---|---|---|---|
+| Top, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +30.7 ps, hold +3.6 ps, clock slew 43.9 ps | met |
+| Cells added | at most 2,100 (2,049 planned) | 2,049 | met |
+| Cells moved | 0 | 0 (none removed or resized) | met |
+| Nets rerouted | at most 6,500 (3,908 planned, two thirds more for neighbours) | 5,899 | met |
+| Top static IR drop | at most 1.8% | 0.431% VDD, 0.398% VSS at 548.1 mW | met |
+| Equivalence | ECO'd netlist equal to the resynthesized patched RTL and to the patched Verilog | `equiv` and `rtl` passed | met |
+| Mutants and coverage on the patched design | the bars of 1.0 or better | 100% and 100% (96.7% and 100% by the design's own bench); 99.3% lines, 99.2% branches | met |
+| DRC beyond the stock rules | none | 0 in three draws, about 540 of 1,387 windows | met on the windows drawn |
+| Project checks on the ECO'd top | as for 1.0 | running when this README was written | open |
+
+The ECO's figures before and after, in one table with 1.0's, are in the run
+record. The hand-off views of release 1.1 are written beside those of 1.0
+(see Hand-off views).
 
 ## Release 1.0
 
@@ -162,21 +184,22 @@ Open items and known limits:
 
 ## Hand-off views
 
-`make handoff` builds every view of both levels from the routed databases,
-with the chain and TAP descriptions; nothing built is committed. The
+`make handoff` builds every view of both levels and of release 1.1's top
+from the routed databases, with the chain and TAP descriptions; nothing
+built is committed. The partition serves both releases. The
 integration notes (`doc/integration.rst`) describe each view and how to use
 it.
 
-| View | Partition, in `build/fce_partition/handoff/` | Top, in `build/tatting_fce/handoff/` |
-|---|---|---|
-| layout | `fce_partition.gds` | `tatting_fce.gds`, the partition's GDS merged in |
-| abstract | `fce_partition.lef` | `tatting_fce.lef` |
-| netlist, scan inserted | `fce_partition.v` | `tatting_fce.v` |
-| timing model, SS, TT and FF | `fce_partition_slow.lib`, `_typical.lib`, `_fast.lib` | `tatting_fce_slow.lib`, `_typical.lib`, `_fast.lib` |
-| parasitics, SS, TT and FF | `fce_partition_slow.spef`, `_typical.spef`, `_fast.spef` | `tatting_fce_slow.spef`, `_typical.spef`, `_fast.spef` |
-| constraints, one a mode | `fce_partition_func.sdc`, `_bist.sdc`, `_shift.sdc`, `_capture.sdc` | `tatting_fce_func.sdc`, `_bist.sdc`, `_shift.sdc`, `_capture.sdc` |
-| chain description | `scan_chains.txt`, 4 chains | `scan_chains.txt`, 36 chains |
-| TAP description | | `tap.txt` |
+| View | Partition, in `build/fce_partition/handoff/` | Top 1.0, in `build/tatting_fce/handoff/` | Top 1.1, in `build/eco/tatting_fce/handoff/` |
+|---|---|---|---|
+| layout | `fce_partition.gds` | `tatting_fce.gds`, the partition's GDS merged in | `tatting_fce.gds`, differs |
+| abstract | `fce_partition.lef` | `tatting_fce.lef` | `tatting_fce.lef`, the same |
+| netlist, scan inserted | `fce_partition.v` | `tatting_fce.v` | `tatting_fce.v`, differs |
+| timing model, SS, TT and FF | `fce_partition_slow.lib`, `_typical.lib`, `_fast.lib` | `tatting_fce_slow.lib`, `_typical.lib`, `_fast.lib` | same names and arcs, other figures |
+| parasitics, SS, TT and FF | `fce_partition_slow.spef`, `_typical.spef`, `_fast.spef` | `tatting_fce_slow.spef`, `_typical.spef`, `_fast.spef` | same names, differ |
+| constraints, one a mode | `fce_partition_func.sdc`, `_bist.sdc`, `_shift.sdc`, `_capture.sdc` | `tatting_fce_func.sdc`, `_bist.sdc`, `_shift.sdc`, `_capture.sdc` | the same |
+| chain description | `scan_chains.txt`, 4 chains | `scan_chains.txt`, 36 chains | the same chains |
+| TAP description | | `tap.txt` | `tap.txt`, IDCODE 0x2FCE0A01 |
 
 ## Building and testing
 
@@ -191,11 +214,16 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the function checks of both levels (lock, design and bench of each
-level, mutants of the partition, coverage of the top), the partition's flow
+level, mutants of the partition, coverage of the top) and of release 1.1's
+top on its patched copy (lock, design, bench, mutants and coverage), the partition's flow
 through global placement with its floorplan and scan target check, the
 equivalence check of that netlist, the top's synthesis, and early sign-off of
-both levels, and ends with a count of passed and failed steps. On commit ab61777, whose scripts are those of edc63ef, in a clean clone with an
-empty home folder, it gave 9 passed, 0 failed in about 20 minutes.
+both levels, and ends with a count of passed and failed steps. On commit
+ab61777, whose scripts are those of edc63ef, in a clean clone with an empty
+home folder, it gave 9 passed, 0 failed in about 20 minutes. The steps of
+release 1.1 were added after that and have not been timed in a CI run; on
+this machine, beside other work, their mutants and coverage took about 24
+minutes with four cores, so CI may run past its 20 minutes.
 
 Other targets:
 
@@ -210,7 +238,9 @@ Other targets:
 | `make handoff` | every view of both levels, with the chain and TAP descriptions |
 | `make checks`, `make targets`, `make flat-timing` | the project's own checks |
 | `make picture`, `make picture-routed`, `make top-picture`, `make top-picture-routed` | the layout pictures in `doc/images/` |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each (the top after the partition, whose power it reads), the hand-off views and the checks, about two and a half hours |
+| `make eco-source`, `make top-eco`, `make eco-final`, `make handoff-eco` | release 1.1: the patched copy of the sources, the ECO on the routed 1.0 top, its final database and GDS, its hand-off views |
+| `make signoff-eco`, `make checks-eco`, `make eco-picture` | sign-off of the ECO'd top, the project's checks on it, the picture of its added cells |
+| `make signoff` | both levels of release 1.0 and the ECO of release 1.1 from a clean checkout to GDS, sign-off of all three (both tops after the partition, whose power they read), the hand-off views and the checks on both tops, about three and a half hours |
 
 ## Repository
 
