@@ -10,7 +10,9 @@ the timestamp and statistics, the record export and the test controller.
 
 ![The routed top of the closing run t13: eight partitions in two rows around the spine](doc/images/tatting_fce_routed.png)
 
-**Both releases are signed off.** The closing `make signoff` of release 1.1
+**Both releases have passed sign-off; the project's checks on the ECO'd top
+and the release run of 1.1 are still to be recorded here.** The closing
+`make signoff` of release 1.1
 (runs p14, t14 and e07, commit 48e80b3, from a clean checkout and an empty
 build folder) rebuilt release 1.0 at both levels and the ECO of release 1.1
 on the routed 1.0 top, and gave SIGNOFF PASS for `fce_partition`, for
