@@ -69,6 +69,19 @@ The worst setup path of the ECO'd top is in func mode at SS, where the
 counter increment paths now pass the new AND2. Hold is set by 1.0 paths at
 FF (``rec_ready`` into ``u_export.output_valid``, +3.6 ps).
 
+Project checks
+--------------
+
+``make checks`` on the 1.0 top and ``make checks-eco`` on the ECO'd top
+passed in the same run. On the ECO'd top: scan shift through all 36 chains
+(2,579 cycles), four-state run with 0 unknown cycles, BIST through the TAP on
+the final netlists in 4,513 cycles with every macro passing, flat timing at
+the boundary +36.9 ps setup (func and bist, SS) and +16.5 ps hold (FF), the
+summed drop at 1.25 times peak 1.048% (VDD) and 0.971% (VSS), SLVT 5.4% of
+the top's cells (5.7% in 1.0), scan wiring 3.41% of the top's routed wiring
+(3.50% in 1.0), and the chain and channel targets as in 1.0. The flat
+timing figures equal 1.0's, since the boundary paths are the same.
+
 Further DRC draws
 -----------------
 
