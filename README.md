@@ -69,8 +69,12 @@ record. The hand-off views of release 1.1 are written beside those of 1.0
 
 Release 1.0 is commit edc63ef, whose figures come from the closing `make
 signoff` on that commit (runs p13 and t13, `runs/p13-t13-closing.rst`). The
-RTL is the freeze of commit 0ed50dc; the commits after edc63ef change
-documents, layout pictures and run records only.
+RTL is the freeze of commit 0ed50dc. The commits after edc63ef leave the
+RTL, bench and layout scripts of 1.0 as they were. They move the top's modes,
+macros and exceptions into `signoff/tatting_fce.common.toml`, which both
+tops' configurations include, let the project's checks read a second top,
+and add release 1.1 beside 1.0. Run t14 rebuilt release 1.0 from commit
+48e80b3 with the same final DEF and the same sign-off figures as t13.
 
 | Level | `make signoff` (with `--record`) | `signoff run --release` |
 |---|---|---|
