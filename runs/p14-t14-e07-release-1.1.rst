@@ -103,10 +103,18 @@ has not been checked by the deck.
 Release runs
 ------------
 
-The partition's release run (``signoff run signoff/fce_partition.toml
---release``, on this run's build) gave ``SIGNOFF PASS fce_partition: 29
-passed`` with the record included. The ECO's release run is recorded in
-the README.
+Both release runs used this run's build, each into its own folder::
+
+    signoff run signoff/fce_partition.toml --release --out build/signoff_release/fce_partition -j 4
+    SIGNOFF PASS fce_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/tatting_fce_eco.toml --release --out build/signoff_release/tatting_fce_eco -j 4
+    PASS  mutants      2 of 2 items passed
+            note: survivor 19 (all): rtl/lib/fce_sync.v:15: u_test.u_status_sync.sync_meta[65] stuck at 0 in 'if (!rst_n) begin'
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS tatting_fce_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The survivor is release 1.0's (see the README's open items).
 
 Not checked
 -----------

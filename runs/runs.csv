@@ -36,4 +36,4 @@ e05-eco-decode-moved,eco,19.0,0.0,25.1,0,0,,"IDCODE decode among the TAP registe
 e06-eco-repeaters,eco,18.2,0.0,25.7,0,0,,"two repeaters on the IDCODE result; no ECO pin over the slew limit; sign-off frozen and electrical passed; 2,049 cells added, nets rerouted 5,899; DRC draws --seed 2 and 3 passed"
 p14-partition-release-1.1,final,16.0,0.0,5.6,0,0,14484,"closing make signoff of release 1.1 on 48e80b3: SIGNOFF PASS, figures equal to p13's; release run SIGNOFF PASS"
 t14-top-release-1.1,final,60.8,0.0,3.4,0,0,134632,"same run, the 1.0 top rebuilt: SIGNOFF PASS, final DEF equal to t13's"
-e07-eco-release-1.1,final,30.7,0.0,3.6,0,0,134632,"same run, the ECO'd top: SIGNOFF PASS, 30 passed; 2,049 cells added, 0 moved, 5,899 nets rerouted; IR 0.431% VDD, 0.398% VSS; final DEF equal to e06's"
+e07-eco-release-1.1,final,30.7,0.0,3.6,0,0,134632,"same run, the ECO'd top: SIGNOFF PASS, 30 passed; release run SIGNOFF PASS, 31 passed; 2,049 cells added, 0 moved, 5,899 nets rerouted; IR 0.431% VDD, 0.398% VSS; final DEF equal to e06's"

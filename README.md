@@ -10,8 +10,7 @@ the timestamp and statistics, the record export and the test controller.
 
 ![The routed top of the closing run t13: eight partitions in two rows around the spine](doc/images/tatting_fce_routed.png)
 
-**Both releases are signed off; the release run of 1.1 was still running
-when this README was written.** The closing `make signoff` of release 1.1
+**Both releases are signed off.** The closing `make signoff` of release 1.1
 (runs p14, t14 and e07, commit 48e80b3, from a clean checkout and an empty
 build folder) rebuilt release 1.0 at both levels and the ECO of release 1.1
 on the routed 1.0 top, and gave SIGNOFF PASS for `fce_partition`, for
@@ -22,6 +21,10 @@ runs p13 and t13 (commit edc63ef), and the same run rebuilt it exactly.
 
 ## Release 1.1
 
+Release 1.1 is commit 48e80b3, whose figures come from the closing `make
+signoff` on that commit (runs p14, t14 and e07) and whose release runs used
+that run's build; the commits after it change documents, run records, the
+picture of the ECO's cells and one make target's name (`top-eco`) only.
 Release 1.1 is release 1.0 with one functional change, made by the ECO
 route: `CONTROL` bit 1 clears every statistics counter of every partition,
 `ID` reads 0x7FCE0002 and the TAP IDCODE is 0x2FCE0A01 (Tatting-FCE
@@ -47,7 +50,7 @@ the ECO'd DEF, which equals that of run e07.
 |---|---|---|
 | `fce_partition` | SIGNOFF PASS, 28 passed, 6 not applicable (p14) | SIGNOFF PASS, 29 passed (record included) |
 | `tatting_fce`, release 1.0 | SIGNOFF PASS, 29 passed, 5 not applicable (t14) | see Release 1.0 |
-| `tatting_fce`, release 1.1 (`signoff/tatting_fce_eco.toml`) | SIGNOFF PASS, 30 passed, 4 not applicable (e07) | running when this README was written |
+| `tatting_fce`, release 1.1 (`signoff/tatting_fce_eco.toml`) | SIGNOFF PASS, 30 passed, 4 not applicable (e07) | SIGNOFF PASS, 31 passed (record included) |
 
 | Target of release 1.1 | Specification | Measured (run e07) | Status |
 |---|---|---|---|
@@ -153,6 +156,15 @@ Closed:
 - Hand-off views of both levels, with the chain and TAP descriptions
   generated from the stitched databases: the closing run built them through
   the three targets that `make handoff` runs.
+- Release 1.1 by the ECO route: the patch in `eco/`, the ECO stage on the
+  rebuilt 1.0 top, its own sign-off configuration with `[frozen]` and
+  targets, SIGNOFF PASS in the closing run (e07) and in its release run,
+  every project check on the ECO'd top, its hand-off views beside 1.0's
+  (`make handoff-eco`), the specification's ECO section, the interface's
+  Release 1.1 section and its review (E1 to E13 in `doc/design_review.rst`).
+- The power breakdown of the partition by group of cells (Tatting-FCE
+  Specification, Power) and the reading of the top's 189 ps clock skew
+  (integration notes, Clock skew).
 
 Open items and known limits:
 
@@ -184,9 +196,11 @@ Open items and known limits:
   bench run, a clearing write whose response `s_axi_aresetn` drops (it
   clears) and a clearing write that the slave does not perform (it clears
   nothing) (review items E5 and E8 in `doc/design_review.rst`).
-- Hold at the top is +3.4 ps at its worst corner in sign-off, where the
-  partitions count by their timing models; across the boundary, flat timing
-  gives +16.5 ps.
+- Hold at the top is +3.4 ps (1.0) and +3.6 ps (1.1) at its worst corner in
+  sign-off, where the partitions count by their timing models; across the
+  boundary, flat timing gives +16.5 ps. Setup at the top of 1.1 is +30.7 ps,
+  against +60.8 ps in 1.0, on a counter's increment path, which the clear's
+  gate lengthens.
 
 ## Hand-off views
 
