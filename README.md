@@ -240,10 +240,11 @@ through global placement with its floorplan and scan target check, the
 equivalence check of that netlist, the top's synthesis, and early sign-off of
 both levels, and ends with a count of passed and failed steps. On commit
 ab61777, whose scripts are those of edc63ef, in a clean clone with an empty
-home folder, it gave 9 passed, 0 failed in about 20 minutes. The steps of
-release 1.1 were added after that and have not been timed in a CI run; on
-this machine, beside other work, their mutants and coverage took about 24
-minutes with four cores, so CI may run past its 20 minutes.
+home folder, it gave 9 passed, 0 failed in about 20 minutes. With the steps
+of release 1.1, on commit fb9e04b in the same way, it gave 11 passed, 0
+failed in about 28 minutes, over its 20-minute aim: the release 1.1
+function step (lock, design, bench, mutants and coverage of the ECO's
+configuration, four cores) took 1,306 s, most of it in mutants.
 
 Other targets:
 
