@@ -9,5 +9,3 @@ include tools/synth.mk
 include mk/flow_top.mk
 include tools/sim.mk
 include mk/checks.mk
-include mk/eco.mk
-include tools/eco.mk

@@ -82,7 +82,9 @@
       "+test=records",
       "+test=axi",
       "+test=tap",
-      "+test=scan"
+      "+test=scan",
+      "+test=clear",
+      "+test=clear_reset"
     ]
   },
   "spec": "doc/specification.rst",

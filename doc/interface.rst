@@ -438,13 +438,14 @@ and RC (read only, cleared on read).
    * - 0x000
      - ``ID``
      - RO
-     - 0x7FCE0001
-     - design identifier
+     - 0x7FCE0003
+     - design identifier (see Revisions)
    * - 0x004
      - ``CONTROL``
      - RW
      - 0x00000001
-     - bit 0 enables the record export
+     - bit 0 enables the record export. Writing bit 1 = 1 clears every
+       ``STAT_*`` counter (see Statistics clear), and bit 1 reads 0.
    * - 0x008
      - ``EPOCH_SHIFT``
      - RW
@@ -634,7 +635,7 @@ The TAP follows IEEE 1149.1. The instruction register has 4 bits and captures
      - bypass (EXTEST is not implemented)
    * - IDCODE
      - 0001
-     - 32 bits, 0x1FCE0A01
+     - 32 bits, 0x3FCE0A01
    * - BIST_CTRL
      - 0010
      - 1 bit, bist_run (set on Update-DR)
@@ -769,33 +770,39 @@ Requests that meet
        ``TIME_HI`` are separate reads of a running counter.
 
 
-Release 1.1
-===========
+Revisions
+=========
 
-Release 1.1 is release 1.0 with one functional change, made as an ECO on the
-routed top (see the Tatting-FCE Specification, ECO for release 1.1). The
-partitions and every port are unchanged. Everything above holds for both
-releases except what this section gives.
+The revision registers tell the netlists apart. Release 1.0 is the first
+netlist; release 1.1 adds the statistics clear (``CONTROL`` bit 1, below) and
+nothing else; the sources now build the development revision of release 2.0,
+whose function is that of release 1.1. Every port and every other register is
+the same in all three.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 24 24 24
 
    * - Item
      - Release 1.0
      - Release 1.1
+     - Release 2.0 (development)
    * - ``ID`` (0x000)
      - 0x7FCE0001
      - 0x7FCE0002
-   * - TAP IDCODE
-     - 0x1FCE0A01
-     - 0x2FCE0A01 (version field, bits 31:28, is 2)
+     - 0x7FCE0003
+   * - TAP IDCODE (version field, bits 31:28)
+     - 0x1FCE0A01 (1)
+     - 0x2FCE0A01 (2)
+     - 0x3FCE0A01 (3)
    * - ``CONTROL`` bit 1 (0x004)
      - ignored, reads 0
      - write 1 clears every ``STAT_*`` counter of every partition, reads 0
+     - as release 1.1
+
 
 Statistics clear
-----------------
+================
 
 A write to ``CONTROL`` with bit 1 set clears the seven ``STAT_*`` counters of
 all eight partitions. It also sets the export enable from bit 0, as every

@@ -3,13 +3,6 @@
 
 CHECK_DIR := build/checks
 
-# The checks read the committed bench, top RTL and interface document unless
-# CHECK_SOURCE names a patched copy of them (release 1.1), the top's layout
-# in CHECK_TOP_DIR, and the top's sign-off report under TOP_SIGNOFF.
-CHECK_SOURCE ?=
-CHECK_FROM := $(if $(CHECK_SOURCE),$(CHECK_SOURCE)/)
-TOP_SIGNOFF ?= $(TOP)
-CHECK_TOP_DIR ?= $(TOP_DIR)
 PYTHON ?= python3 -B
 
 # Each level is checked at its latest stage: the final database once the
@@ -18,19 +11,19 @@ PYTHON ?= python3 -B
 # path, for which the flow has no rules.
 BUILT := $(CURDIR)
 PART_CHECK_STAGE ?= $(if $(wildcard $(PART_DIR)/final.def),final,4_place)
-TOP_CHECK_STAGE ?= $(if $(wildcard $(CHECK_TOP_DIR)/final.def),final,4_place)
+TOP_CHECK_STAGE ?= $(if $(wildcard $(TOP_DIR)/final.def),final,4_place)
 PART_CHECK_DEF ?= $(BUILT)/$(PART_DIR)/$(PART_CHECK_STAGE).def
 PART_CHECK_NETLIST ?= $(BUILT)/$(PART_DIR)/$(PART_CHECK_STAGE).v
 PART_CHECK_DATABASE ?= $(BUILT)/$(PART_DIR)/$(PART_CHECK_STAGE).odb
-TOP_CHECK_DEF ?= $(BUILT)/$(CHECK_TOP_DIR)/$(TOP_CHECK_STAGE).def
-TOP_CHECK_NETLIST ?= $(BUILT)/$(CHECK_TOP_DIR)/$(TOP_CHECK_STAGE).v
+TOP_CHECK_DEF ?= $(BUILT)/$(TOP_DIR)/$(TOP_CHECK_STAGE).def
+TOP_CHECK_NETLIST ?= $(BUILT)/$(TOP_DIR)/$(TOP_CHECK_STAGE).v
 # the partition's abstract that the top was built with
 PART_CHECK_LEF ?= $(BUILT)/$(TOP_PART_LEF)
 
 # parasitics of the final stage, one file a corner and level
 CHECK_CORNERS := slow fast
 PART_CHECK_SPEF = $(if $(filter final,$(PART_CHECK_STAGE)),$(BUILT)/$(PART_DIR)/final_$(1).spef)
-TOP_CHECK_SPEF = $(if $(filter final,$(TOP_CHECK_STAGE)),$(BUILT)/$(CHECK_TOP_DIR)/final_$(1).spef)
+TOP_CHECK_SPEF = $(if $(filter final,$(TOP_CHECK_STAGE)),$(BUILT)/$(TOP_DIR)/final_$(1).spef)
 
 # the kit's Liberty as the flow copied it, at each corner
 CHECK_KIT_LIBS := $(addprefix $(BUILT)/,$(KIT_LIBS))
@@ -47,7 +40,7 @@ checks: check-top-sources scan-description scan-shift four-state bist-netlist fl
 
 # chain and TAP descriptions for product test
 PART_HANDOFF := $(PART_DIR)/handoff
-TOP_HANDOFF := $(CHECK_TOP_DIR)/handoff
+TOP_HANDOFF := $(TOP_DIR)/handoff
 DESCRIPTION_SCRIPTS := scripts/write_scan_description.py scripts/layout_db.py
 
 scan-description: $(PART_HANDOFF)/scan_chains.txt $(TOP_HANDOFF)/scan_chains.txt
@@ -57,9 +50,9 @@ $(PART_HANDOFF)/scan_chains.txt: $(PART_CHECK_DEF) $(CHECK_LIBS) $(DESCRIPTION_S
 	  --lib $(CHECK_LIBS) --out $(@D)
 
 $(TOP_HANDOFF)/scan_chains.txt $(TOP_HANDOFF)/tap.txt &: $(TOP_CHECK_DEF) $(PART_CHECK_DEF) $(PART_CHECK_LEF) \
-  $(CHECK_LIBS) $(DESCRIPTION_SCRIPTS) $(CHECK_FROM)doc/interface.rst
+  $(CHECK_LIBS) $(DESCRIPTION_SCRIPTS) doc/interface.rst
 	$(PYTHON) scripts/write_scan_description.py --def $(TOP_CHECK_DEF) --block $(PART)=$(PART_CHECK_DEF) \
-	  --lef $(CHECK_LEFS) $(PART_CHECK_LEF) --lib $(CHECK_LIBS) --interface $(CHECK_FROM)doc/interface.rst --out $(@D)
+	  --lef $(CHECK_LEFS) $(PART_CHECK_LEF) --lib $(CHECK_LIBS) --interface doc/interface.rst --out $(@D)
 
 # cell models for netlist simulation, from the kit's Liberty
 GATE_MODELS := $(CHECK_DIR)/cells/cells.v tb/gate_cells.v rtl/models/fakeregfile_128x64.v
@@ -77,7 +70,7 @@ scan-shift: scan-shift-partition scan-shift-top
 
 PART_NETLIST_FILES = $(GATE_MODELS) $(PART_CHECK_NETLIST)
 TOP_NETLIST_FILES = $(GATE_MODELS) $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
-TOP_NETLIST_TB := $(addprefix $(CHECK_FROM)tb/,top_netlist.sv scan_shift_body.svh tap_access.svh tatting_fce_ports.svh)
+TOP_NETLIST_TB := $(addprefix tb/,top_netlist.sv scan_shift_body.svh tap_access.svh tatting_fce_ports.svh)
 
 # $(1) run folder, $(2) description, $(3) files, $(4) harness
 define shift_check
@@ -94,12 +87,12 @@ scan-shift-partition: $(GATE_MODELS) $(PART_HANDOFF)/scan_chains.txt tb/scan_shi
 	$(call shift_check,$(CHECK_DIR)/scan_partition,$(PART_HANDOFF)/scan_chains.txt,$(PART_NETLIST_FILES),tb/scan_shift_partition.sv)
 
 scan-shift-top: $(GATE_MODELS) $(TOP_HANDOFF)/scan_chains.txt $(TOP_NETLIST_TB)
-	$(call shift_check,$(CHECK_DIR)/scan_top,$(TOP_HANDOFF)/scan_chains.txt,$(TOP_NETLIST_FILES),$(CHECK_FROM)tb/top_netlist.sv)
+	$(call shift_check,$(CHECK_DIR)/scan_top,$(TOP_HANDOFF)/scan_chains.txt,$(TOP_NETLIST_FILES),tb/top_netlist.sv)
 
 # four-state run of the RTL top: no control output unknown after reset
 FOUR_STATE_FILES := $(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/part/*.v)) \
-  $(sort $(wildcard $(CHECK_FROM)rtl/top/*.v)) rtl/models/asap7_cells.v rtl/models/fakeregfile_128x64.v \
-  $(CHECK_FROM)tb/four_state_top.sv
+  $(sort $(wildcard rtl/top/*.v)) rtl/models/asap7_cells.v rtl/models/fakeregfile_128x64.v \
+  tb/four_state_top.sv
 
 four-state:
 	@mkdir -p $(CHECK_DIR)/four_state
@@ -114,7 +107,7 @@ BIST_DIR := $(CHECK_DIR)/bist
 
 bist-netlist: $(GATE_MODELS) $(TOP_NETLIST_TB)
 	@mkdir -p $(BIST_DIR)
-	@printf '%s\n' $(TOP_NETLIST_FILES) $(CHECK_FROM)tb/top_netlist.sv > $(BIST_DIR)/files.f
+	@printf '%s\n' $(TOP_NETLIST_FILES) tb/top_netlist.sv > $(BIST_DIR)/files.f
 	$(call check_sim,$(BIST_DIR)/files.f,top_netlist,+bist,$(BIST_DIR)/run.log) || { tail -n 20 $(BIST_DIR)/run.log; exit 1; }
 	@grep -E '^(bist_status|partition|FIGURE|PASS|FAIL)' $(BIST_DIR)/run.log
 	@grep -qx PASS $(BIST_DIR)/run.log
@@ -192,7 +185,7 @@ SHIFT_POWER := $(CHECK_DIR)/shift_power/power.txt
 
 target-ir-drop: $(SHIFT_POWER)
 	$(PYTHON) scripts/targets.py ir-drop --partition-report $(call SIGNOFF_REPORT,$(PART)) \
-	  --top-report $(call SIGNOFF_REPORT,$(TOP_SIGNOFF)) --shift-power $(SHIFT_POWER) --top-def $(TOP_CHECK_DEF)
+	  --top-report $(call SIGNOFF_REPORT,$(TOP)) --shift-power $(SHIFT_POWER) --top-def $(TOP_CHECK_DEF)
 
 # scan shift at 200 MHz on the partition's netlist, with the activity dumped
 # for the power analysis at the typical corner

@@ -38,13 +38,6 @@ step() {
 ) &
 function_jobs=$!
 
-# release 1.1's function checks, on the patched copy of the sources
-(
-    step eco_source make eco-source
-    step function_eco signoff_step build/ci/function_eco signoff/tatting_fce_eco.toml --only lock,design,bench,mutants,coverage
-) &
-eco_jobs=$!
-
 # partition flow through global placement, then the top's synthesis and early checks
 step lock signoff lock
 step flow_partition make ci-flow
@@ -54,7 +47,7 @@ step early_partition signoff_step build/ci/early_partition signoff/fce_partition
 step synth_top make partition-views synth-top TOP_PART_VIEWS=build/fce_partition/views
 step early_top signoff_step build/ci/early_top signoff/tatting_fce.toml --early build/tatting_fce/1_synth.v -D partition_views=build/fce_partition/views
 
-wait "$function_jobs" "$eco_jobs"
+wait "$function_jobs"
 
 passed=0
 failed=0

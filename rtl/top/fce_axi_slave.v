@@ -29,7 +29,7 @@ module fce_axi_slave (
   input  [1:0]  rsp_tag
 );
 
-  localparam [31:0] ID_VALUE = 32'h7FCE0001;
+  localparam [31:0] ID_VALUE = 32'h7FCE0003;
 
   localparam [2:0] STATE_IDLE = 3'd0;
   localparam [2:0] STATE_READ_ACCEPT = 3'd1;

@@ -261,9 +261,12 @@ module fce_column (
   reg [31:0] stat_count [0:13];
   integer counter;
 
+  // clear by a CONTROL write with bit 1 set, in the cycle that it passes
+  wire stat_clear = req_valid && req_write && req_addr == 10'h001 && req_wdata[1];
+
   always @(posedge clk) begin
     for (counter = 0; counter < 14; counter = counter + 1) begin
-      if (!reset_column) begin
+      if (!reset_column || stat_clear) begin
         stat_count[counter] <= 32'd0;
       end else begin
         stat_count[counter] <= stat_count[counter] + {28'd0, stat_increment[counter]};

@@ -31,7 +31,7 @@ module fce_tap (
   localparam IR_BIST_STATUS = 4'b0011;
   localparam IR_SCAN_MODE = 4'b0100;
   localparam IR_CAPTURE = 4'b0101;
-  localparam IDCODE = 32'h1FCE0A01;
+  localparam IDCODE = 32'h3FCE0A01;
 
   reg [3:0]  state;
   reg [3:0]  next_state;
