@@ -2,7 +2,7 @@
 
 BENCH_DIR := build/bench
 BENCH_TOP := tb_tatting_fce
-BENCH_RUNS := workload resets domains hazards aging records axi tap scan
+BENCH_RUNS := workload resets domains hazards aging records axi tap scan clear clear_reset
 BENCH_PERIOD_NS := 0.943
 BENCH_JOBS := 4
 BENCH_SEED := 1
