@@ -335,7 +335,9 @@ below are the faults that they showed, with the change that followed.
      - major
      - The interface states that a transferred write clears and its response
        is dropped.
-     - not covered by a bench run (open)
+     - ``+test=clear``, a clear met by ``s_axi_aresetn`` in traffic (no
+       response, then exact counts of all seven counters of every
+       partition)
    * - E6
      - Every counter's increment path now passes the new AND2, and only the
        clear path's timing was given.
@@ -356,8 +358,9 @@ below are the faults that they showed, with the change that followed.
      - major
      - The specification names the 13 decode bits and the interface states
        that a write not performed never enters the chain.
-     - not covered by a bench run (open); the slave's existing SLVERR cases
-       run in ``+test=axi``
+     - ``+test=clear``, clearing writes with strobes 0001 and 1110 in
+       traffic (SLVERR, then exact counts of every partition); the slave's
+       other SLVERR cases run in ``+test=axi``
    * - E9
      - Counter flops behind a clock gate that opens only on a nonzero
        increment would not take the clear.

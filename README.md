@@ -162,6 +162,9 @@ Closed:
   every project check on the ECO'd top, its hand-off views beside 1.0's
   (`make handoff-eco`), the specification's ECO section, the interface's
   Release 1.1 section and its review (E1 to E13 in `doc/design_review.rst`).
+  Review items E5 and E8 (a clearing write whose response `s_axi_aresetn`
+  drops, and one that the slave does not perform) are now covered by the
+  `+test=clear` run, which the release 1.1 runs predate.
 - The power breakdown of the partition by group of cells (Tatting-FCE
   Specification, Power) and the reading of the top's 189 ps clock skew
   (integration notes, Clock skew).
@@ -192,10 +195,6 @@ Open items and known limits:
   planted by hand in a scratch copy, but the sign-off's design check rejects a bench that reaches
   inside the design (`bench/inside`), so it is not in the bench and the
   better test is still missing.
-- Release 1.1: two outcomes that the interface states are not covered by a
-  bench run, a clearing write whose response `s_axi_aresetn` drops (it
-  clears) and a clearing write that the slave does not perform (it clears
-  nothing) (review items E5 and E8 in `doc/design_review.rst`).
 - Hold at the top is +3.4 ps (1.0) and +3.6 ps (1.1) at its worst corner in
   sign-off, where the partitions count by their timing models; across the
   boundary, flat timing gives +16.5 ps. Setup at the top of 1.1 is +30.7 ps,
