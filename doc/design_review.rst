@@ -398,3 +398,19 @@ below are the faults that they showed, with the change that followed.
      - None in the design. The test checks its response and its export
        stop.
      - ``+test=clear_reset``
+   * - E14
+     - A register bit of the BIST status synchronizer stuck at 0 (bit 65,
+       the fail bit of bank 1 of partition 7) passes the design's own
+       testbench.
+     - minor
+     - None possible in that testbench. A fail bit is set only when a macro
+       returns a word that March C- did not write, and with the design's
+       SRAM model no sequence at the top's ports can cause that, because the
+       collar gives both SRAM ports to the engine for the whole run and keeps
+       the SRAM idle in test_mode, where the engine's clock is stopped too.
+       An extra testbench with a stuck bit in every SRAM model reaches the
+       bit.
+     - ``+test=bist_fault`` (extra testbench, every SRAM with a stuck bit)
+
+E14 was not found by the review. It is the one mutant of the sign-off
+mutant check that the design's own testbench cannot catch.

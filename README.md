@@ -193,8 +193,9 @@ Open items and known limits:
   A run of the design's own bench that holds one SRAM's read data at 0
   during BIST and reads the fail bit through the TAP caught the mutant,
   planted by hand in a scratch copy, but the sign-off's design check rejects a bench that reaches
-  inside the design (`bench/inside`), so it is not in the bench and the
-  better test is still missing.
+  inside the design (`bench/inside`), so it is not in the bench. Through
+  the top's ports alone no sequence sets that fail bit with the design's
+  SRAM model (review item E14), so the extra bench remains its test.
 - Hold at the top is +3.4 ps (1.0) and +3.6 ps (1.1) at its worst corner in
   sign-off, where the partitions count by their timing models; across the
   boundary, flat timing gives +16.5 ps. Setup at the top of 1.1 is +30.7 ps,
