@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 source flow/$design/settings.tcl
 
-read_stage 6_route
+read_stage 7_eco
 global_connect
 check_placement -verbose
 

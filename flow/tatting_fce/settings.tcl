@@ -142,6 +142,9 @@ set route_setup_margin 10
 set route_time_limit 2400
 set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
+# routed ECO
+set slew_buffer BUFx4_ASAP7_75t_R
+
 # final stage
 set physical_cells {TAPCELL_ASAP7_75t_R FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set spef_corners {slow typical fast}
