@@ -31,12 +31,11 @@ step() {
     cat "$log_dir/$name.status"
 }
 
-# function checks, beside the flow
-(
-    step function_partition signoff_step build/ci/function_partition signoff/fce_partition.toml --only lock,design,bench,mutants
-    step function_top signoff_step build/ci/function_top signoff/tatting_fce.toml --only lock,design,bench,coverage
-) &
-function_jobs=$!
+# function checks of each level, beside each other and the flow
+step function_partition signoff_step build/ci/function_partition signoff/fce_partition.toml --only lock,design,bench,mutants &
+partition_jobs=$!
+step function_top signoff_step build/ci/function_top signoff/tatting_fce.toml --only lock,design,bench,coverage &
+top_jobs=$!
 
 # partition flow through global placement, then the top's synthesis and early checks
 step lock signoff lock
@@ -47,7 +46,7 @@ step early_partition signoff_step build/ci/early_partition signoff/fce_partition
 step synth_top make partition-views synth-top TOP_PART_VIEWS=build/fce_partition/views
 step early_top signoff_step build/ci/early_top signoff/tatting_fce.toml --early build/tatting_fce/1_synth.v -D partition_views=build/fce_partition/views
 
-wait "$function_jobs"
+wait "$partition_jobs" "$top_jobs"
 
 passed=0
 failed=0
