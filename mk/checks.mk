@@ -265,3 +265,13 @@ bist-bad-input: $(GATE_MODELS) $(TOP_NETLIST_TB) tests/cases/fakeregfile_128x64_
 
 $(CHECK_DIR)/scan_partition/response.txt:
 	$(MAKE) --no-print-directory scan-shift-partition
+
+# power of both levels by group, kind and unit, with the SRAMs' access rates,
+# from the sign-off runs' power and activity files; the run names given here
+# are written into the generated document
+POWER_RUNS ?=
+.PHONY: power-baseline
+power-baseline: $(SHIFT_POWER)
+	@test -n "$(POWER_RUNS)" || { echo "POWER_RUNS must name the partition's and the top's run, for example POWER_RUNS='p15 t16'"; exit 1; }
+	$(PYTHON) scripts/power_baseline.py --partition build/signoff/$(PART) --partition-run $(word 1,$(POWER_RUNS)) \
+	  --top build/signoff/$(TOP) --top-run $(word 2,$(POWER_RUNS)) --shift-power $(SHIFT_POWER) --out doc/power_baseline.rst
