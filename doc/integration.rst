@@ -72,37 +72,18 @@ fill. The top's netlist holds the partitions as instances of
 ``fce_partition``, whose netlist is the partition's view.
 
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is release 1.0 with the statistics clear and the new revision
-values made as an ECO on the routed top (Tatting-FCE Specification, ECO for
-release 1.1). ``make handoff-eco``, which ``make handoff`` runs, writes its
-views to ``build/eco/tatting_fce/handoff/`` beside those of 1.0, under the
-same names. The partition is the same in both releases, so its views serve
-both.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View of the top
-     - 1.1 against 1.0
-   * - layout, netlist, parasitics
-     - differ: 2,049 cells added and the nets that they touch
-   * - timing models
-     - differ in their figures, with the same arcs and pins
-   * - abstract
-     - the same file
-   * - constraints, one a mode
-     - the same files
-   * - chain description
-     - the same chains, cells and order; only the ``source`` line differs
-   * - TAP description
-     - the IDCODE, 0x2FCE0A01 (bits 28 and 29), and the ``source`` line
-
-The chip's netlist, layout and timing must be taken from the views of one
-release together. Software tells the releases apart by ``ID`` and the TAP
-IDCODE.
+Views are built from the commit of one release, and the chip's netlist,
+layout and timing must be taken from the views of one release together.
+Release 1.0 is commit edc63ef, whose ``make handoff`` writes the views
+above. Release 1.1 is commit 48e80b3, where ``make handoff`` writes the views
+of 1.0 and, in ``build/eco/tatting_fce/handoff/``, those of the ECO'd top of
+1.1 under the same names. The partition is the same in every release. The
+current sources build the development revision of release 2.0, whose
+function is that of 1.1. Software tells the releases apart by ``ID`` and the
+TAP IDCODE (Tatting-FCE Interface, Revisions).
 
 
 Outline and pins

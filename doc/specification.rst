@@ -652,6 +652,20 @@ counters (descriptors accepted, hits, new entries, evictions, cutoffs, stage 4
 hold cycles and drops). The export block adds the drops of all partitions into
 the saturating ``DROPS`` counter and counts exported records.
 
+A write to ``CONTROL`` with bit 1 set clears the seven counters of every
+partition. Each column decodes the clear from its request repeater register,
+which holds every request on its way down the column chain, so the clear
+reaches column c one cycle after column c - 1 and needs no register of its
+own. The decode reads 13 bits of that register: ``req_valid``,
+``req_write``, ``req_addr[9:0]`` (the word address, 0x001 for ``CONTROL``)
+and ``req_wdata[1]``. The column's ``stat_count`` registers are then loaded
+with 0, as under reset, while its input registers of the ``stat_*`` counts
+keep their values. A write that the AXI slave does not perform never enters
+the chain. The counters run on the ungated ``clk`` tree, so a clear is never
+lost to a closed clock gate. ``DROPS`` and ``EXPORTED`` are not cleared. The
+cycle of the clear at each partition is given in the Tatting-FCE Interface,
+Statistics clear.
+
 Timestamp and epoch
 -------------------
 
@@ -1457,171 +1471,51 @@ shifting out its 65 bits) takes about 170 tck cycles, or about 3,600 clk
 cycles at 21.2 clk cycles a tck cycle. The whole run is about 5,000 cycles.
 
 
-ECO for release 1.1
-===================
-
-Release 1.1 adds a clear of the statistics counters by ``CONTROL`` bit 1 and
-moves the revision registers, ``ID`` to 0x7FCE0002 and the TAP IDCODE to
-0x2FCE0A01. The Tatting-FCE Interface, Release 1.1, gives what is seen at
-the registers and the cycle of the clear at each partition. The change is
-made as an ECO on the routed top of release 1.0. The partitions, the ports,
-the floorplan, the grid, the clock tree and every 1.0 cell stay as they are.
-The RTL, the reference model and the testbench of 1.1 are release 1.0's with
-the patches in ``eco/`` applied to a copy, so that the committed sources
-still build release 1.0.
-
-Change by unit
---------------
-
-Each column decodes the clear from its request repeater register, which
-already holds every request on its way down the column chain, so the clear
-needs no new register and reaches column c one cycle after column c - 1. The
-decode reads 13 bits of that register: ``req_valid``, ``req_write``,
-``req_addr[9:0]`` (the word address, 0x001 for ``CONTROL``) and
-``req_wdata[1]``. A write that the AXI slave does not perform never enters
-the chain. ``stat_count`` of that column is then loaded with 0, as under
-reset, while the column's input registers of the ``stat_*`` counts are not
-touched. The counters run on the ungated ``clk`` tree. In the
-AXI slave, ``rdata`` takes bit 1 in place of bit 0 of the ID term, and in the
-TAP, ``dr_shift`` captures bit 29 in place of bit 28 for IDCODE.
-
-The synthesized netlist of the patched copy (before the scan swap, the tree
-and repair), compared with release 1.0's by
-``scripts/compare_units.py`` (each combinational cell counted in the unit of
-the registers that it feeds), has the same 6,031 registers and 98 more cells.
+Revision history
+================
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 14 34 40
 
-   * - Unit
-     - Logic cells, 1.0
-     - Logic cells, 1.1
+   * - Release
+     - Commit
      - Change
-   * - ``u_column0`` to ``u_column3``
-     - 12,448
-     - 12,433
-     - -15
-   * - ``u_axi``
-     - 261
-     - 263
-     - +2
-   * - ``u_tap``
-     - 210
-     - 225
-     - +15
-   * - ``u_export``
-     - 864
-     - 974
-     - +110
-   * - other units and shared logic
-     - 1,261
-     - 1,247
-     - -14
-   * - registers, all units
-     - 6,031
-     - 6,031
-     - 0
-   * - all cells
-     - 21,075
-     - 21,173
-     - +98
+     - How it was made, and its runs
+   * - 1.0
+     - edc63ef
+     - first release, ``ID`` 0x7FCE0001, IDCODE 0x1FCE0A01
+     - RTL to GDS at both levels, signed off in runs p13 and t13
+   * - 1.1
+     - 48e80b3
+     - statistics clear by ``CONTROL`` bit 1, ``ID`` 0x7FCE0002, IDCODE
+       0x2FCE0A01
+     - ECO on the routed 1.0 top, with the RTL and bench changes as a patch
+       applied to a copy of the 1.0 sources; trials e01 to e06, signed off
+       in run e07 (1.0 rebuilt in runs p14 and t14)
+   * - 2.0, in development
+     - (see the README)
+     - the statistics clear in the sources, ``ID`` 0x7FCE0003, IDCODE
+       0x3FCE0A01
+     - RTL to GDS at both levels
 
-Only the columns, the AXI slave and the TAP change in the RTL. The other
-differences come from synthesis, which restructures logic across the whole
-top when any of it changes, and an ECO does not take them over.
+The ECO of release 1.1 added 2,049 cells and moved none. An AND2 went ahead
+of each of the 1,792 counter bits' D pins (ahead of the scan mux inside
+``SDFHx1``, so the shift path was unchanged), with the clear decode at each
+column's request register, a keep tree of one trunk, four branch and 32 leaf
+buffers a column, and small patches of the ``ID`` and IDCODE decodes. No
+register was added, so the chains stayed those of 1.0. Its trials failed on
+a 1.0 path loaded by the decode (e01), on the clear path (e02, 7 ps) and on
+slews at the IDCODE decode and a trunk (e04), each fixed by the placement
+and drive of the ECO's own cells. The release's top setup margin was +30.7
+ps (run e07), on a counter's increment path through the new gate.
 
-Planned cells and nets
-----------------------
-
-The ECO adds the change as its own cells. Every 1.0 cell keeps its place and
-its connections, except that a changed register's functional D pin is taken
-through a new gate. The scan flops (``SDFHx1``) hold the scan mux inside the
-cell, so the gate sits ahead of that mux and the shift path from SI is
-unchanged. A register output that the new logic reads gets a buffer beside
-the register, so that the 1.0 path from it gains the load of one input pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-     - Nets
-   * - counter bits, 4 x 448, each D through an AND2 with keep
-     - 1,792
-     - 3,584 (the old D net and the new one)
-   * - clear decode, 4 columns x (13 buffers at the request register, 7
-       gates)
-     - 80
-     - 132 (13 register outputs, 13 buffer outputs, 7 gate outputs, each
-       column)
-   * - keep distribution, 4 columns x (1 trunk, 4 branch and 32 leaf
-       buffers)
-     - 148
-     - 148
-   * - ``ID`` (3 buffers, 5 gates)
-     - 8
-     - 13
-   * - IDCODE (8 buffers at the registers, 10 gates, a driver and two
-       repeaters on the 200 um to ``dr_shift``)
-     - 21
-     - 31
-   * - total
-     - 2,049
-     - 3,908 (1,859 nets of 1.0 whose pins change and 2,049 new ones)
-
-Each leaf buffer drives up to 16 counter bits, which the ECO groups by
-halving each set across its longer side, and each branch buffer a quarter of
-the column's bits. On the routed 1.0 top the first trial with a single
-driver for 32 leaves missed setup by 7 ps on the clear path from
-``u_column2.req_addr[4]``, and the branch level closed it (runs e02, e03).
-The trunk stands at the centre of the column's counters, and the IDCODE
-decode among the TAP's state and instruction registers, because both drove
-pins over the slew limit from where the first trials put them (runs e04 to
-e06).
-
-Scan and timing
----------------
-
-The ECO adds no register, so the chains, their lengths and their order are
-those of release 1.0. The new gates are combinational and sit between scan
-flops of the top chains, which capture them in capture mode. The chain
-description is written from the ECO'd database, and the TAP description
-from the interface of 1.1, in which only the IDCODE differs.
-
-The clear path runs from a column's request registers to its counters in one
-clk cycle, as every other path of the column does, and needs no exception.
-The counters' own increment paths also pass the new AND2. In func mode at
-SS, before sign-off, the worst of them had +18.2 ps (``u_column2``), where
-1.0 had +47.7 ps on that column's worst increment path, and the worst clear
-path +81.2 ps (from ``u_column2.req_addr``), in run e06.
-
-ECO targets
------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - Derivation
-   * - cells added
-     - at most 2,100
-     - the 2,049 planned cells, and 51 for buffers that a repair of the
-       ECO's nets may add
-   * - cells moved
-     - 0
-     - every 1.0 cell keeps its place
-   * - nets rerouted
-     - at most 6,500
-     - the 3,908 planned nets, and up to two thirds as many again for the
-       neighbours that the detailed router rips up and routes anew around
-       them
-
-The neighbours' share was first planned at 10%. The sign-off counts every
-net whose wiring differs from the start, and on trials e04 and e06 it
-counted 6,111 and 5,899 nets, so the router had moved 2,206 and 1,991 nets
-(56% and 51% of the planned ones) that the ECO did not touch. The target
-allows two thirds.
-
-The ECO's sign-off configuration keeps the limits of release 1.0 and holds
-the ports, pins, pin order, outline and placement to the routed 1.0 top.
+An ECO on a routed top touches more nets than its own. The ECO of 1.1
+changed the pins of 3,908 nets (1,859 of 1.0 and 2,049 new), and its first
+plan allowed 10% more for neighbours that the detailed router reroutes. The
+sign-off counted every net whose wiring differed from the start: 6,111 and
+5,899 nets on trials e04 and e06, so the router had rerouted 2,206 and 1,991
+nets (56% and 51% of the touched ones) that the ECO did not change. The
+target was set at 6,500, the touched nets and two thirds again. A later ECO
+on this top should plan its nets rerouted from the touched nets and about
+60% more.
