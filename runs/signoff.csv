@@ -28,18 +28,3 @@ tatting_fce,setup_slack_ns,0.060771
 tatting_fce,synth_cells,21067
 tatting_fce,timed_endpoints,65999
 tatting_fce,wire_length_um,311179
-tatting_fce_eco,bench_descriptors_per_cycle,2.407
-tatting_fce_eco,bench_latency_cycles,9
-tatting_fce_eco,cell_area_um2,4590.63
-tatting_fce_eco,core_area_um2,133694
-tatting_fce_eco,die_area_um2,134632
-tatting_fce_eco,excepted_endpoints,1864
-tatting_fce_eco,exceptions,13
-tatting_fce_eco,hold_slack_ns,0.003555
-tatting_fce_eco,max_delays_ns,10.943
-tatting_fce_eco,period_ns,0.943
-tatting_fce_eco,power_mw,548.061
-tatting_fce_eco,setup_slack_ns,0.030683
-tatting_fce_eco,synth_cells,21165
-tatting_fce_eco,timed_endpoints,65999
-tatting_fce_eco,wire_length_um,318431
