@@ -67,7 +67,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIB) $(T
   $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/scan_swap.tcl $(TOP_COMMON)
 TOP_PDN_INPUTS := $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPTS)/pdn.tcl $(TOP_COMMON)
 TOP_PLACE_INPUTS := $(TOP_DIR)/3_pdn.odb $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/place.tcl \
-  $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_COMMON)
+  $(TOP_SCRIPTS)/scan_stitch.tcl flow/common/scan_order.py $(TOP_COMMON)
 
 $(eval $(call top_content_sum,2_floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call top_content_sum,3_pdn,$(TOP_PDN_INPUTS)))

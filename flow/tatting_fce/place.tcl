@@ -39,6 +39,8 @@ foreach strip $strips {
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer_cell
 insert_buffer -net scan_en -buffer_cell $port_buffer_cell -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+detailed_placement
+reorder_scan_segments
 repair_design {*}[tool_options port_repair]
 detailed_placement
 check_placement -verbose

@@ -66,12 +66,73 @@ proc lockup_after {flop data_net} {
   return [output_net $latch Q]
 }
 
+# The order is finished outside the layout tool (flow/common/scan_order.py),
+# which prices each hop as the branch from the flop's output net to the next
+# scan input and improves it by two-opt and or-opt. It is given each flop's
+# scan input and the points of its output net, and returns the new order.
+proc order_by_wiring {order} {
+  global build_dir
+  set path $build_dir/scan_order_input.txt
+  set channel [open $path w]
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    set points [concat [list [pin_point [$inst findITerm SI]]] [attach_points $inst]]
+    puts $channel [join [lmap point $points {join $point " "}] " "]
+  }
+  close $channel
+  set indices {}
+  foreach line [split [exec python3 flow/common/scan_order.py $path 2>@1] "\n"] {
+    if {[string is integer -strict $line]} {
+      lappend indices $line
+    } else {
+      puts $line
+    }
+  }
+  if {[llength $indices] != [llength $order] || [lsort -integer -unique $indices] ne [lsort -integer $indices]} {
+    error "scan order: [llength $indices] indices back for [llength $order] flops"
+  }
+  return [lmap k $indices {lindex $order $k}]
+}
+
+# Once the cells are legalized, each stretch of a chain between its ports
+# and lockup latches is ordered again from the cells' final rows, with its
+# first and last flop kept, and its scan inputs are rewired in the new order.
+proc reorder_scan_segments {} {
+  global scan_segments
+  foreach segment $scan_segments {
+    if {[llength $segment] < 4} {
+      continue
+    }
+    set order [lmap inst [order_by_wiring [lmap inst $segment {list $inst}]] {lindex $inst 0}]
+    if {[lindex $order 0] ne [lindex $segment 0] || [lindex $order end] ne [lindex $segment end]} {
+      error "scan order: a stretch's first or last flop moved"
+    }
+    foreach inst [lrange $order 1 end] {
+      [$inst findITerm SI] disconnect
+    }
+    set previous [lindex $order 0]
+    foreach inst [lrange $order 1 end] {
+      [$inst findITerm SI] connect [output_net $previous QN]
+      set previous $inst
+    }
+    # output nets that only the scan path had used and that now drive nothing
+    foreach inst $segment {
+      set net [[$inst findITerm QN] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        [$inst findITerm QN] disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
 # Chains are cut by x into groups of equal count, west to east. Chain k
 # enters and leaves at the north mouth of the channel east of column k, so it
 # starts at the east end of its group, runs west through the flops north of
 # the spine's middle line and comes back east through those south of it.
 set count [llength $flops]
 set lengths {}
+set scan_segments {}
 set hops 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set group [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
@@ -89,7 +150,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set order [improve_order [concat [bin_order $north $bin 1] [bin_order $south $bin 0]] \
     $scan_order_window $scan_order_passes]
-  set order [improve_attachment $order $scan_order_window $scan_order_passes]
+  set order [order_by_wiring $order]
 
   # The AXI slave's flops on axi_clk go in as one piece where the order passes
   # nearest to them, so the chain crosses between the clk and axi_clk trees
@@ -107,7 +168,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
       incr index
     }
+    lappend scan_segments [lmap flop [lrange $order 0 $best] {lindex $flop 0}] \
+      [lmap flop $piece {lindex $flop 0}] [lmap flop [lrange $order [expr {$best + 1}] end] {lindex $flop 0}]
     set order [concat [lrange $order 0 $best] $piece [lrange $order [expr {$best + 1}] end]]
+  } else {
+    lappend scan_segments [lmap flop $order {lindex $flop 0}]
   }
 
   # scan_in to the first flop, each flop to the next, the last to scan_out

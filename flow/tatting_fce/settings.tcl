@@ -45,7 +45,12 @@ set scan_bin_width 1.5
 # 4.17% of it, so the binned order is shortened by two-opt as well. Two-opt
 # alone still left 4.07% on the same commit, so a second pass prices each hop
 # as the branch from the flop's output net to the next scan input, which is
-# what the router adds; a trial top read 3.81% with it.
+# what the router adds; a trial top read 3.81% with it. On the top with the
+# statistics clear (run t16), whose routed wiring was a tenth shorter in all,
+# the chains took 4.25%. That pass is now flow/common/scan_order.py, which
+# adds or-opt to two-opt, and each stretch of a chain is ordered again from
+# the legalized rows, since legalization had lengthened the chains by about
+# 1,100 um at the first pass's costs; trial t17 read 3.96%.
 set scan_order_window 100
 set scan_order_passes 4
 
