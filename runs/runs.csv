@@ -37,3 +37,9 @@ e06-eco-repeaters,eco,18.2,0.0,25.7,0,0,,"two repeaters on the IDCODE result; no
 p14-partition-release-1.1,final,16.0,0.0,5.6,0,0,14484,"closing make signoff of release 1.1 on 48e80b3: SIGNOFF PASS, figures equal to p13's; release run SIGNOFF PASS"
 t14-top-release-1.1,final,60.8,0.0,3.4,0,0,134632,"same run, the 1.0 top rebuilt: SIGNOFF PASS, final DEF equal to t13's"
 e07-eco-release-1.1,final,30.7,0.0,3.6,0,0,134632,"same run, the ECO'd top: SIGNOFF PASS, 30 passed; release run SIGNOFF PASS, 31 passed; 2,049 cells added, 0 moved, 5,899 nets rerouted; IR 0.431% VDD, 0.398% VSS; final DEF equal to e06's"
+t15-top-rolled-in,final,36.9,0.0,10.3,0,,134632,"top from the RTL with the statistics clear over p14's partition; 30,255 placed cells; sign-off FAIL on electrical alone: u_column3.req_wdata[4] D at 356 ps"
+t15b-top-routed-eco,final,36.9,0.0,10.3,0,,134632,"routed ECO stage: one buffer on that net, 0 pins over the slew limit; placement, electrical, slack, routing, power and ir passed"
+p15-partition-closing-attempt,final,16.0,0.0,5.6,0,0,14484,"make signoff on 66d0863: SIGNOFF PASS, final DEF equal to p14's"
+t16-top-closing-attempt,final,36.9,0.0,10.3,0,0,134632,"same run: SIGNOFF PASS, 29 passed; project check scan wiring FAIL, 4.25% of 283,136 um; make signoff exit 1"
+t17a-top-scan-order,final,,,,0,,134632,"chain order finished by two-opt and or-opt on branch costs: scan wiring 4.11% of 283,284 um; not signed off"
+t17-top-scan-reorder,final,56.4,,9.5,0,,134632,"chain stretches ordered again after legalization: scan wiring 3.96% of 282,212 um; sign-off slack and electrical passed"
