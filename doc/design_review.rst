@@ -282,6 +282,11 @@ clear meeting a statistics read and scan shift through what the ECO adds,
 and recomputed the plan's cell and net counts, which added up. The rows
 below are the faults that they showed, with the change that followed.
 
+Section names in this table are those of release 1.1 (commit 48e80b3). With
+the statistics clear in the sources, its interface section is now Statistics
+clear and Revisions, and the specification's ECO section is now the
+statistics paragraph of Top function and the Revision history.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 28 22
