@@ -131,7 +131,7 @@ def level_section(name, run, folder, macros, clock_port, block_power=None):
     if abs(summed * 1e3 - reported) > 0.01 * reported + 0.05:
         raise BaselineError(f"{folder}: instances add up to {summed * 1e3:.2f} mW, the report gives {reported:.2f}")
 
-    out = [name, "-" * len(name), ""]
+    out = [name, "~" * len(name), ""]
     out.append(f"Run {run}, workload ``{report['checks']['power']['items'][1]['text'].split(' on the run ')[1]}``, "
                f"clock at {frequency / 1e6:.0f} MHz.")
     out.append("")
@@ -193,7 +193,7 @@ def shift_section(path, run):
     kinds = re.search(r"internal (\S+), switching (\S+), leakage (\S+) mW", text)
     if not figure or not kinds or "PASS" not in text.split():
         raise BaselineError(f"{path}: no shift power figure")
-    out = ["Scan shift", "----------", ""]
+    out = ["Scan shift", "~~~~~~~~~~", ""]
     out.append(f"Partition netlist of run {run}, chains shifted at 200 MHz with every SRAM idle, typical corner.")
     out.append("")
     out += table(["Kind", "mW"], [["internal", kinds.group(1)], ["switching", kinds.group(2)],
