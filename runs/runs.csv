@@ -43,3 +43,6 @@ p15-partition-closing-attempt,final,16.0,0.0,5.6,0,0,14484,"make signoff on 66d0
 t16-top-closing-attempt,final,36.9,0.0,10.3,0,0,134632,"same run: SIGNOFF PASS, 29 passed; project check scan wiring FAIL, 4.25% of 283,136 um; make signoff exit 1"
 t17a-top-scan-order,final,,,,0,,134632,"chain order finished by two-opt and or-opt on branch costs: scan wiring 4.11% of 283,284 um; not signed off"
 t17-top-scan-reorder,final,56.4,,9.5,0,,134632,"chain stretches ordered again after legalization: scan wiring 3.96% of 282,212 um; sign-off slack and electrical passed"
+p16-partition-closing,final,16.0,0.0,5.6,0,0,14484,"make signoff on db378ab: SIGNOFF PASS, final DEF equal to p14's"
+t18-top-closing,final,56.4,0.0,9.5,0,0,134632,"same run: SIGNOFF PASS, 29 passed; 29,392 placed cells; scan wiring 3.96%; project check flat timing FAIL, func and bist setup -4.6 ps at SS on desc1_valid[1] into u_ingress.in_flight[3]; make signoff exit 2"
+t19-top-reorder-after-repair,final,,,,0,,134632,"chain stretches ordered again after repair and legalization: scan wiring 3.73%; flat timing func and bist setup -13.8 ps at SS; not kept"
