@@ -385,36 +385,37 @@ port on the closing run t13, with extracted parasitics.
 The report loads both corners in one session. The sign-off, which loads one
 corner at a time, gives these mean arrivals at the port registers of each
 clock in run t13: ``clk`` 414.8 ps at SS and 252.2 ps at FF, ``axi_clk``
-454.2 and 269.9 ps, ``tck`` 390.6 and 248.3 ps.
+454.2 and 269.9 ps, ``tck`` 390.6 and 248.3 ps. On the current sources
+(closing run t18) they are ``clk`` 429.8 and 259.0 ps, ``axi_clk`` 476.7 and
+277.0 ps, ``tck`` 396.4 and 256.6 ps.
 
 Clock skew
 ----------
 
-The sign-off gives the top a clock skew of 189.5 ps at SS (run t13). It is
-the spread of the ``clk`` arrivals over all 5,717 sinks of the top, and its
-two ends are the divider flop that makes ``axi_clk`` and a lockup latch of
-a top chain. These are the sign-off's arrivals in func mode (shift mode
-gives the same ones)::
+The sign-off gives the top of the current sources a clock skew of 179.6 ps
+at SS (run t18). It is the spread of the ``clk`` arrivals over all 5,717
+sinks of the top, and its two ends are the divider flop that makes
+``axi_clk`` and a lockup latch of a top chain. These are the sign-off's
+arrivals in func mode::
 
-    sink  clk  u_clock_reset.divider$_SDFF_PP1_/CLK       0.248074   (SS)
-    sink  clk  scan_lockup_0/CLK                          0.437565   (SS)
-    sink  clk  u_clock_reset.divider$_SDFF_PP1_/CLK       0.160000   (FF)
-    sink  clk  scan_lockup_0/CLK                          0.267824   (FF)
+    sink  clk  u_clock_reset.divider$_SDFF_PP1_/CLK       0.262822   (SS)
+    sink  clk  scan_lockup_0/CLK                          0.442377   (SS)
+    sink  clk  u_clock_reset.divider$_SDFF_PP1_/CLK       0.165747   (FF)
+    sink  clk  scan_lockup_0/CLK                          0.267092   (FF)
 
-The divider is clocked about 155 ps ahead of the registers. ``axi_clk``,
+The divider is clocked about 160 ps ahead of the registers. ``axi_clk``,
 which it drives through the clock mux and a tree of its own, then reaches
-the AXI registers at 454.2 ps (mean, SS), near the 414.8 ps of ``clk`` at the
-port registers. Without the
-divider the ``clk`` sinks span 34.8 ps at SS (402.8 to 437.6 ps). No
-functional path sees the 189.5 ps, because the divider's only data load in
-func mode is its own D pin. Its scan output enters
-``u_column1.req_wdata[5]`` (SI) in shift mode, a pair 174.7 ps apart at SS
-and 100.5 ps at FF, and that path carries six hold buffers for it.
+the AXI registers at 476.7 ps (mean, SS), near the 429.8 ps of ``clk`` at
+the port registers. Without the divider the ``clk`` sinks span 20.0 ps at
+SS (422.4 to 442.4 ps). No functional path sees the 179.6 ps, because the
+divider's only data load in func mode is its own D pin. In shift mode its
+scan output feeds the next flop of its chain, and the shift mode's hold
+check covers that pair (+9.5 ps is the worst hold of every mode, at FF).
+The sign-off's port skew check in shift mode counts the divider among the
+port registers: 167.0 ps at SS, against its limit of 250 ps.
 
-The ECO'd top of release 1.1 reads the same (run e07): a skew of 189.8 ps
-between the same two sinks at SS (0.248349 and 0.438111 ns), 35.0 ps over
-the ``clk`` sinks without the divider, and the divider's scan pair 175.0 ps
-apart at SS and 100.6 ps at FF. The ECO added no clock sink.
+Release 1.0 read 189.5 ps between the same two kinds of sink (run t13), and
+the ECO'd top of release 1.1 189.8 ps (run e07).
 
 Resets
 ======
@@ -793,25 +794,28 @@ Each instruction follows as a block.
 Known limits and open items
 ===========================
 
-Both levels passed sign-off in the closing runs p13 and t13 (commit
-edc63ef), and the views of release 1.0 are those that ``make handoff`` builds
-from that commit. The state of each level and the open items are kept in the
-README, sections Release 1.0 and Status. The ones that concern the chip team
-are these.
+Release 1.0 passed sign-off in the closing runs p13 and t13 (commit
+edc63ef), and release 1.1 in run e07 (commit 48e80b3); the views of each are
+those that ``make handoff`` builds from its commit. The current sources
+passed sign-off at both levels in runs p16 and t18 (commit db378ab), with
+one project check failed (flat timing, below). The state of each level and
+the open items are kept in the README, section Status. The ones that
+concern the chip team are these.
 
+* Flat timing of the current sources misses setup by 4.6 ps at SS from the
+  descriptor valid ports into the partitions' ingress (run t18), where the
+  top's sign-off by the partition's timing model passes. Views of the
+  current sources are not for integration until that is closed.
 * The sign-off DRC ran the kit's deck on a sample of windows, 36 of 162 at
-  the partition and 278 of 1,387 at the 1.0 top, and did not judge the
-  markers in the rules that the kit's stock blocks break too. On the ECO'd
-  top of release 1.1 three draws ran (the sign-off's and ``--seed`` 2 and 3)
-  and covered about 540 windows, 39% of the die, with no marker beyond the
-  stock rules (run e07). The chip's own DRC of the merged layout covers the
-  rest.
-* Release 1.1 was signed off in run e07 (commit 48e80b3). Its setup margin
-  is +30.7 ps against +60.8 ps in 1.0, on a counter's increment path, which
-  the clear's gate lengthens.
-* Hold at the top is +3.4 ps at the worst corner in the top's sign-off, where
-  the partition counts by its timing model, and +16.5 ps across the boundary
-  in flat timing (``make flat-timing``, run t13).
+  the partition and 278 of 1,387 at the top, and did not judge the markers
+  in the rules that the kit's stock blocks break too. On the ECO'd top of
+  release 1.1 three draws ran (the sign-off's and ``--seed`` 2 and 3) and
+  covered about 540 windows, 39% of the die, with no marker beyond the stock
+  rules (run e07). The chip's own DRC of the merged layout covers the rest.
+* Hold at the top of the current sources is +9.5 ps at the worst corner in
+  the top's sign-off, where the partition counts by its timing model, and
+  +25.2 ps across the boundary in flat timing (run t18). Release 1.0 read
+  +3.4 ps and +16.5 ps (run t13).
 * The kit's SRAM has a typical view only, and its layout is an empty cell in
   the GDS (see Hand-off views).
 * Scan capture is checked by timing only, and no capture pattern has been
