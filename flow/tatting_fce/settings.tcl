@@ -153,3 +153,18 @@ set slew_buffer BUFx4_ASAP7_75t_R
 # final stage
 set physical_cells {TAPCELL_ASAP7_75t_R FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set spef_corners {slow typical fast}
+
+# layout margin on the descriptor valid ports
+# The layout times the paths from desc*_valid into the partitions by the
+# partition's timing model, which read them at least 60 ps better than flat
+# timing did in run t18 (-4.6 ps flat at SS where the model passed), so the
+# repair left their port buffers and wires as they were. The layout stages
+# therefore take these ports' input delay 60 ps later than the constraints
+# give; the sign-off and the hand-off views read the constraints as they are.
+# Trial t20: flat setup at SS +28.8 ps.
+set descriptor_layout_margin 60
+rename read_constraints read_constraints_as_given
+proc read_constraints {} {
+  read_constraints_as_given
+  set_input_delay {*}[at_mean_arrival clk] -max [expr {425 + $::descriptor_layout_margin}] [get_ports desc*_valid*]
+}
