@@ -5,7 +5,8 @@ p16 and t18: the closing make signoff of the rolled-in sources
 folder (80 minutes 26 seconds). It built both levels from the sources that
 hold release 1.1's function, signed off each, wrote the hand-off views and
 ran the project's checks. ``make signoff`` ended with exit status 2, because
-one project check failed (flat timing, below).
+one project check failed (flat timing, below). The next closing run, p17
+and t21 (``runs/p17-t21-closing.rst``), follows it.
 
 The layouts repeat: the partition's final DEF equals that of runs p14 and
 p15 (MD5 ce069b75), and the top's final DEF equals trial t17's (66597e48).

@@ -46,3 +46,6 @@ t17-top-scan-reorder,final,56.4,,9.5,0,,134632,"chain stretches ordered again af
 p16-partition-closing,final,16.0,0.0,5.6,0,0,14484,"make signoff on db378ab: SIGNOFF PASS, final DEF equal to p14's"
 t18-top-closing,final,56.4,0.0,9.5,0,0,134632,"same run: SIGNOFF PASS, 29 passed; 29,392 placed cells; scan wiring 3.96%; project check flat timing FAIL, func and bist setup -4.6 ps at SS on desc1_valid[1] into u_ingress.in_flight[3]; make signoff exit 2"
 t19-top-reorder-after-repair,final,,,,0,,134632,"chain stretches ordered again after repair and legalization: scan wiring 3.73%; flat timing func and bist setup -13.8 ps at SS; not kept"
+t20-top-descriptor-margin,final,,,,0,,134632,"layout takes desc*_valid input delay 60 ps later: flat setup at SS +28.8 ps, scan wiring 3.36%"
+p17-partition-closing,final,16.0,0.0,5.6,0,0,14484,"make signoff on b7d5ade: SIGNOFF PASS, final DEF equal to p14's"
+t21-top-closing,final,7.3,0.0,6.9,0,0,134632,"same run: SIGNOFF PASS, 29 passed; every project check passed (flat setup +28.8 ps, scan wiring 3.36%); 29,326 placed cells; IR 0.473% VDD, 0.412% VSS; make signoff exit 0"

@@ -15,16 +15,16 @@ fce_partition,timed_endpoints,87248
 fce_partition,wire_length_um,318917
 tatting_fce,bench_descriptors_per_cycle,2.407
 tatting_fce,bench_latency_cycles,9
-tatting_fce,cell_area_um2,4322.08
+tatting_fce,cell_area_um2,4307.65
 tatting_fce,core_area_um2,133694
 tatting_fce,die_area_um2,134632
 tatting_fce,excepted_endpoints,1864
 tatting_fce,exceptions,13
-tatting_fce,hold_slack_ns,0.009538
+tatting_fce,hold_slack_ns,0.006922
 tatting_fce,max_delays_ns,10.943
 tatting_fce,period_ns,0.943
-tatting_fce,power_mw,547.656
-tatting_fce,setup_slack_ns,0.056426
+tatting_fce,power_mw,547.715
+tatting_fce,setup_slack_ns,0.007299
 tatting_fce,synth_cells,21071
 tatting_fce,timed_endpoints,65999
-tatting_fce,wire_length_um,282212
+tatting_fce,wire_length_um,285847
