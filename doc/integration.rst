@@ -386,36 +386,37 @@ The report loads both corners in one session. The sign-off, which loads one
 corner at a time, gives these mean arrivals at the port registers of each
 clock in run t13: ``clk`` 414.8 ps at SS and 252.2 ps at FF, ``axi_clk``
 454.2 and 269.9 ps, ``tck`` 390.6 and 248.3 ps. On the current sources
-(closing run t18) they are ``clk`` 429.8 and 259.0 ps, ``axi_clk`` 476.7 and
-277.0 ps, ``tck`` 396.4 and 256.6 ps.
+(closing run t21) they are ``clk`` 432.2 and 262.1 ps, ``axi_clk`` 438.8 and
+259.0 ps, ``tck`` 395.5 and 260.3 ps.
 
 Clock skew
 ----------
 
-The sign-off gives the top of the current sources a clock skew of 179.6 ps
-at SS (run t18). It is the spread of the ``clk`` arrivals over all 5,717
+The sign-off gives the top of the current sources a clock skew of 205.2 ps
+at SS (run t21). It is the spread of the ``clk`` arrivals over all 5,717
 sinks of the top, and its two ends are the divider flop that makes
 ``axi_clk`` and a lockup latch of a top chain. These are the sign-off's
 arrivals in func mode::
 
-    sink  clk  u_clock_reset.divider$_SDFF_PP1_/CLK       0.262822   (SS)
-    sink  clk  scan_lockup_0/CLK                          0.442377   (SS)
-    sink  clk  u_clock_reset.divider$_SDFF_PP1_/CLK       0.165747   (FF)
-    sink  clk  scan_lockup_0/CLK                          0.267092   (FF)
+    sink  clk  u_clock_reset.divider$_SDFF_PP1_/CLK       0.237969   (SS)
+    sink  clk  scan_lockup_0/CLK                          0.443186   (SS)
+    sink  clk  u_clock_reset.divider$_SDFF_PP1_/CLK       0.152396   (FF)
+    sink  clk  u_column2.stat_count[13][6]$_SDFF_PP0_/CLK 0.269768   (FF)
 
-The divider is clocked about 160 ps ahead of the registers. ``axi_clk``,
+The divider is clocked about 195 ps ahead of the registers. ``axi_clk``,
 which it drives through the clock mux and a tree of its own, then reaches
-the AXI registers at 476.7 ps (mean, SS), near the 429.8 ps of ``clk`` at
-the port registers. Without the divider the ``clk`` sinks span 20.0 ps at
-SS (422.4 to 442.4 ps). No functional path sees the 179.6 ps, because the
+the AXI registers at 438.8 ps (mean, SS), near the 432.2 ps of ``clk`` at
+the port registers. Without the divider the ``clk`` sinks span 19.9 ps at
+SS (423.3 to 443.2 ps). No functional path sees the 205.2 ps, because the
 divider's only data load in func mode is its own D pin. In shift mode its
 scan output feeds the next flop of its chain, and the shift mode's hold
-check covers that pair (+9.5 ps is the worst hold of every mode, at FF).
-The sign-off's port skew check in shift mode counts the divider among the
-port registers: 167.0 ps at SS, against its limit of 250 ps.
+check covers that pair. The sign-off's port skew check in shift mode counts
+the divider among the port registers: 194.2 ps at SS, against its limit of
+250 ps.
 
-Release 1.0 read 189.5 ps between the same two kinds of sink (run t13), and
-the ECO'd top of release 1.1 189.8 ps (run e07).
+Release 1.0 read 189.5 ps between the same two kinds of sink (run t13), the
+ECO'd top of release 1.1 189.8 ps (run e07), and the previous closing run of
+the current sources 179.6 ps (run t18).
 
 Resets
 ======
@@ -797,25 +798,24 @@ Known limits and open items
 Release 1.0 passed sign-off in the closing runs p13 and t13 (commit
 edc63ef), and release 1.1 in run e07 (commit 48e80b3); the views of each are
 those that ``make handoff`` builds from its commit. The current sources
-passed sign-off at both levels in runs p16 and t18 (commit db378ab), with
-one project check failed (flat timing, below). The state of each level and
-the open items are kept in the README, section Status. The ones that
-concern the chip team are these.
+passed sign-off at both levels in runs p17 and t21 (commit b7d5ade), with
+every project check. The state of each level and the open items are kept in
+the README, section Status. The ones that concern the chip team are these.
 
-* Flat timing of the current sources misses setup by 4.6 ps at SS from the
-  descriptor valid ports into the partitions' ingress (run t18), where the
-  top's sign-off by the partition's timing model passes. Views of the
-  current sources are not for integration until that is closed.
+* The views of the current sources are of a development revision (release
+  2.0), not of a release.
 * The sign-off DRC ran the kit's deck on a sample of windows, 36 of 162 at
   the partition and 278 of 1,387 at the top, and did not judge the markers
   in the rules that the kit's stock blocks break too. On the ECO'd top of
   release 1.1 three draws ran (the sign-off's and ``--seed`` 2 and 3) and
   covered about 540 windows, 39% of the die, with no marker beyond the stock
   rules (run e07). The chip's own DRC of the merged layout covers the rest.
-* Hold at the top of the current sources is +9.5 ps at the worst corner in
+* Hold at the top of the current sources is +6.9 ps at the worst corner in
   the top's sign-off, where the partition counts by its timing model, and
-  +25.2 ps across the boundary in flat timing (run t18). Release 1.0 read
-  +3.4 ps and +16.5 ps (run t13).
+  +17.6 ps across the boundary in flat timing (run t21); setup is +7.3 ps
+  in the top's sign-off (``rec_ready`` into ``u_export``, SS) and +28.8 ps
+  across the boundary. Release 1.0 read +3.4 ps and +16.5 ps of hold (run
+  t13).
 * The kit's SRAM has a typical view only, and its layout is an empty cell in
   the GDS (see Hand-off views).
 * Scan capture is checked by timing only, and no capture pattern has been

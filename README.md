@@ -8,15 +8,15 @@ eight copies of one hardened partition, `fce_partition`, each with eight
 128 x 64 SRAMs, under the top `tatting_fce`, which holds the AXI4-Lite port,
 the timestamp and statistics, the record export and the test controller.
 
-![The routed top of the closing run t18: eight partitions in two rows around the spine](doc/images/tatting_fce_routed.png)
+![The routed top of the closing run t21: eight partitions in two rows around the spine](doc/images/tatting_fce_routed.png)
 
-**What this branch builds: release 2.0 in development, not released. Both
-levels give SIGNOFF PASS; one project check (flat timing) is open.** The sources hold release 1.1's function (the statistics clear
+**What this branch builds: release 2.0 in development, signed off, not
+released.** The sources hold release 1.1's function (the statistics clear
 by `CONTROL` bit 1) in the RTL itself, with the development revision values
 `ID` 0x7FCE0003 and TAP IDCODE 0x3FCE0A01. The closing `make signoff` on
-commit db378ab, from a clean checkout and an empty build folder (runs p16
-and t18, `runs/p16-t18-closing.rst`), gave SIGNOFF PASS for `fce_partition`
-and for `tatting_fce`, and every project check passed but one: flat timing across the hierarchy misses setup by 4.6 ps at SS in func and bist mode, on a descriptor valid port into a partition's ingress logic (see Open items). The design is therefore not yet signed off as the project defines it, and `make signoff` ends with a failure. Later commits change documents,
+commit b7d5ade, from a clean checkout and an empty build folder (runs p17
+and t21, `runs/p17-t21-closing.rst`), gave SIGNOFF PASS for `fce_partition`
+and for `tatting_fce`, and every project check passed. Later commits change documents,
 run records, pictures, the tools' notes and the headings that the power
 baseline script writes, nothing that the build reads. Release 2.0 will recover
 power at full load; its baseline is in the specification (Tatting-FCE
@@ -30,13 +30,13 @@ Specification, Power, Baseline for release 2.0).
 | 1.1 | 48e80b3 | 1.0 with the statistics clear, `ID` 0x7FCE0002, IDCODE 0x2FCE0A01, made as an ECO on the routed 1.0 top | `git checkout 48e80b3 && make signoff`; the views by `make handoff` (1.1's in `build/eco/tatting_fce/handoff/`) | p14, t14 (1.0 rebuilt) and e07 (the ECO'd top of 1.1), `runs/p14-t14-e07-release-1.1.rst` |
 
 Each release commit carries its own README, run records and sign-off
-configuration. Run t14 rebuilt 1.0 with the same final DEF as t13, and run
-p16 repeated the partition of p14 (same final DEF, MD5 ce069b75). The
+configuration. Run t14 rebuilt 1.0 with the same final DEF as t13, and runs
+p16 and p17 repeated the partition of p14 (same final DEF, MD5 ce069b75). The
 specification's Revision history says how each release was made.
 
 ## Targets and results
 
-Figures come from the closing run (p16 and t18, `make signoff` on db378ab)
+Figures come from the closing run (p17 and t21, `make signoff` on b7d5ade)
 unless another run is named. Run records are in `runs/`, the run table in
 `runs/runs.csv`, and the sign-off figures of the closing run in
 `runs/signoff.csv`.
@@ -45,30 +45,30 @@ unless another run is named. Run records are in `runs/`, the run table in
 |---|---|---|---|---|
 | Throughput per stream | at least 2.25 descriptors a cycle | 2.407 (slowest stream) | met | bench `+test=workload`, sign-off `goals` |
 | Latency, beats held by no replay | at most 10 cycles | 9 | met | bench `+test=workload` |
-| Partition, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +16.0 ps, hold +5.6 ps, clock slew 30.1 ps, skew 22.7 ps | met | run p16 |
-| Top, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +56.4 ps, hold +9.5 ps, clock slew 52.0 ps, no slew over the limit | met | run t18 |
-| Partition static IR drop | at most 0.6% | 0.407% VDD, 0.378% VSS, fed at its 793 landing sites a rail | met | run p16 |
-| Top static IR drop | at most 1.8% | 0.489% VDD, 0.395% VSS with the partitions at 66.84 mW each (547.7 mW) | met | run t18 |
-| Static IR drop at 1.25 x peak, levels summed | 3% a rail | VDD 1.120%, VSS 0.967% | met | `make target-ir-drop`, runs p16 and t18 |
+| Partition, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +16.0 ps, hold +5.6 ps, clock slew 30.1 ps, skew 22.7 ps | met | run p17 |
+| Top, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +7.3 ps, hold +6.9 ps, clock slew 40.5 ps, no slew over the limit | met | run t21 |
+| Partition static IR drop | at most 0.6% | 0.407% VDD, 0.378% VSS, fed at its 793 landing sites a rail | met | run p17 |
+| Top static IR drop | at most 1.8% | 0.473% VDD, 0.412% VSS with the partitions at 66.84 mW each (547.7 mW) | met | run t21 |
+| Static IR drop at 1.25 x peak, levels summed | 3% a rail | VDD 1.100%, VSS 0.988% | met | `make target-ir-drop`, runs p17 and t21 |
 | Outline | partition at most 14,700 um2, top at most 136,600 um2 | 171.936 x 84.24 um (14,484 um2), 720.576 x 186.84 um (134,632 um2) | met | sign-off `goals` |
 | Partition utilization | 54%, on the routed partition | 54.9% of the core outside the SRAMs | met | `make targets` |
-| Flat timing across the hierarchy | no negative slack | boundary setup **-4.6 ps** (func and bist, SS; `desc1_valid[1]` into `u_partition1/u_ingress.in_flight[3]`), +229.7 ps at FF; hold +25.2 ps (FF) or more | **not met** | `make flat-timing` |
+| Flat timing across the hierarchy | no negative slack | boundary setup +28.8 ps (func and bist, SS), hold +17.6 ps (shift and capture, FF) | met | `make flat-timing` |
 | Port budgets | 425 / 380 / 470 / 940 ps, TAP 8 ns, scan 2 ns | set in every mode | met | sign-off `sdc` check |
-| SLVT share | at most 32% | partition 6.0%, top 6.2%, all 6.0% | met | `make targets` |
+| SLVT share | at most 32% | partition 6.0%, top 8.9%, all 6.3% | met | `make targets` |
 | Top channels | at most 10 um | 9.936 um widest | met | `make targets` |
 | Chain balance | within one flop; top chains no longer | partition 2,322 to 2,323, top 1,450 to 1,451 | met | `make targets`, `make scan-shift` |
-| Scan wiring share | under 4% a level | partition 3.80%, top 3.96% (11,188 of 282,212 um) | met, top by 0.04 points | `make targets` |
+| Scan wiring share | under 4% a level | partition 3.80%, top 3.36% (of 285,847 um) | met | `make targets` |
 | BIST of every macro, final netlist | under 50,000 cycles | 4,513 cycles, every macro passes | met | `make bist-netlist` |
 | Mutants | every mutant caught or proved equivalent | partition 30 of 30 and 20 of 20 in control logic, top 30 of 30 and 20 of 20 (96.7% and 100% by the top's own bench without the extra BIST fault run, which is what a release counts); one more proved equivalent in each set | met | sign-off `mutants` |
 | Coverage | 90% of lines and branches | partition 99.6% and 99.6%, top 99.3% and 99.2% | met | sign-off `coverage` |
-| Partition size | 38,900 placed cells (corrected plan; 28,000 first estimate) | 42,044 placed cells in the sign-off count | see note | run p16 |
-| Top size | 29,700 cells of its own after routing (corrected plan; 17,000 first estimate) | 29,392 placed cells in the sign-off count | see note | run t18 |
+| Partition size | 38,900 placed cells (corrected plan; 28,000 first estimate) | 42,044 placed cells in the sign-off count | see note | run p17 |
+| Top size | 29,700 cells of its own after routing (corrected plan; 17,000 first estimate) | 29,326 placed cells in the sign-off count | see note | run t21 |
 
 The specification corrects the planned sizes to the counts of runs p06 and
 t08 (Tatting-FCE Specification, Overview), with the reason: 64 SRAMs and the
 BIST of 64 macros fix eight banks. The sign-off's placed-cell count includes
 the clock tree and repair buffers, which the corrected plan's 38,900 after
-placement does not, so the partition reads 8% over it; the top's 29,392 is 1.0% under its 29,700 after routing.
+placement does not, so the partition reads 8% over it; the top's 29,326 is 1.3% under its 29,700 after routing.
 Nothing was padded or cut.
 
 ## Status
@@ -87,10 +87,13 @@ Closed:
   in mid-traffic. Review item E14 in `doc/design_review.rst` explains why
   the BIST fail-bit mutant cannot be reached through the ports.
 - SIGNOFF PASS at both levels in one `make signoff` from a clean checkout
-  (runs p16 and t18), and every project check on its layouts but flat timing: scan shift through all 36 chains, the four-state run, BIST through the TAP on the final netlists, every target script and the summed drop at 1.25 x peak.
+  (runs p17 and t21), and every project check on its layouts: flat timing
+  across the hierarchy, scan shift through all 36 chains, the four-state
+  run, BIST through the TAP on the final netlists, every target script and
+  the summed drop at 1.25 x peak.
 - The top's routed ECO stage (`flow/tatting_fce/eco.tcl`, stage `7_eco`),
   which buffers any load pin over the slew limit on the routed wires; in
-  run t18 it found two load pins over the slew limit and left none.
+  runs t16 and t18 it buffered one and two load pins; in run t21 it found none.
 - The power baseline for release 2.0 (Tatting-FCE Specification, Power),
   written by `make power-baseline` from the sign-off runs' own power and
   activity files.
@@ -98,24 +101,16 @@ Closed:
 
 Open items and known limits:
 
-- **Flat timing misses setup by 4.6 ps** in the closing run (func and bist
-  mode, SS), on `desc1_valid[1]` and `desc5_valid[1]` into the partitions'
-  `u_ingress.in_flight[3]`; the top's own sign-off, which times these paths
-  by the partition's timing model, passes them. The paths run from a
-  descriptor valid port through its port buffer and the top's wire into the
-  partition's ingress logic, whose part inside the partition is unchanged
-  since run p14. The earlier closing attempt t16 had +28.2 ps there; the new
-  scan order changed the top's placement and repair around the port
-  buffers, and a trial that ordered the chains after repair (t19) read
-  -13.8 ps. The layout does not see the partition-internal part of these
-  paths, so the fix belongs in the top's repair of the port-to-partition
-  nets (for example a tighter budget on them in the flow), followed by a new
-  closing run (`runs/p16-t18-closing.rst`).
-- The top's scan wiring passes its limit by 0.04 points (3.96% against
-  under 4%), after the chains were ordered again from the legalized rows
-  (`runs/t15-t17-rolled-in-top.rst`). A change that shortens the top's other
-  wiring raises the share. A further ordering pass after the clock tree
-  could take about 300 um more; it is not in the flow.
+- The layout gives the descriptor valid ports a margin of 60 ps on their
+  input delay (`flow/tatting_fce/settings.tcl`), because the top's timing
+  by the partition's model read their paths into the partitions' ingress at
+  least 60 ps better than flat timing: the previous closing run (p16 and
+  t18, `runs/p16-t18-closing.rst`) passed sign-off at both levels but
+  missed flat timing there by 4.6 ps. Other boundary paths have no such
+  margin; flat timing, which the closing run passes, is what checks them.
+- The top's scan wiring reads 3.36% (of 285,847 um) against under 4%, after the chains
+  were ordered again from the legalized rows (`runs/t15-t17-rolled-in-top.rst`).
+  A change that shortens the top's other wiring raises the share.
 - The SRAM model of the kit has a typical timing view only and an empty
   layout; figures through it are estimates (Tatting-FCE Specification,
   Budgets, Timing), and the chip's layout must supply its cell.
@@ -124,7 +119,7 @@ Open items and known limits:
 - Scan capture is checked by the timing sign-off of the capture mode only;
   no capture pattern has been simulated on the netlists.
 - The sign-off DRC judges a sample of windows: one draw at each level in
-  run p16 and t18 (36 of the partition's 162 windows, 278 of the top's
+  run p17 and t21 (36 of the partition's 162 windows, 278 of the top's
   1,387). The rest of each die has not been checked by the deck.
 - One top mutant survives the design's own bench, which a release counts:
   bit 65 of the BIST status synchronizer (`u_test.u_status_sync`) stuck at
@@ -200,9 +195,9 @@ Other targets:
 | `make ir-plan`, `make top-ir-plan` | static drop of each level's grid, the partition with a sign-off run's instance powers, the top on its floorplan with the partitions' power |
 | `make handoff` | every view of both levels, with the chain and TAP descriptions |
 | `make checks`, `make targets`, `make flat-timing` | the project's own checks |
-| `make power-baseline POWER_RUNS='p16 t18'` | the power baseline of the specification, from the sign-off folders under `build/signoff/` |
+| `make power-baseline POWER_RUNS='p17 t21'` | the power baseline of the specification, from the sign-off folders under `build/signoff/` |
 | `make picture`, `make picture-routed`, `make top-picture`, `make top-picture-routed` | the layout pictures in `doc/images/` |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each (the top after the partition, whose power it reads), the hand-off views and the project's checks; 80 minutes in run p16/t18 |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each (the top after the partition, whose power it reads), the hand-off views and the project's checks; 84 minutes in run p17/t21 |
 
 ## Repository
 
