@@ -8,10 +8,12 @@ module ICGx1_ASAP7_75t_R (
 
   reg enable_latch;
 
-  // enable is taken only while the clock is low, so the gated clock cannot glitch
+  // enable is taken only while the clock is low, so the gated clock cannot glitch. The
+  // latch assigns at once: a scheduled assignment made the simulator evaluate every gated
+  // clock a second time in each cycle, which tripled the bench's run time.
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
-      enable_latch <= ENA | SE;
+      enable_latch = ENA | SE;
     end
   end
 

@@ -1,6 +1,7 @@
 module fce_bank (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input  [1:0]  read_epoch,
   input  [1:0]  merge_epoch,
   input         scrub_start,
@@ -42,6 +43,15 @@ module fce_bank (
   localparam CUT = 62;
   localparam AGE = 60;
   localparam SIGNATURE = 24;
+
+  // stage clocks
+  // Each pipeline stage's data registers load only with a slot, so each stage has a clock
+  // gate enabled by the valid that comes with that slot: a descriptor group or an age
+  // scrub step. The valid flags themselves and the reset registers keep the free clock.
+  wire         read_clk;
+  wire         merge_clk;
+  wire         write_clk;
+  wire         landed_clk;
 
   // age scrub
   reg          pass;
@@ -161,7 +171,14 @@ module fce_bank (
     end
   end
 
-  always @(posedge clk) begin
+  fce_clock_gate u_read_clock_gate (
+    .clk(clk),
+    .enable(ram_rd_en),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always @(posedge read_clk) begin
     read_scrub <= ~request_valid;
     read_index <= ram_rd_index;
     read_signature <= request_signature;
@@ -212,7 +229,14 @@ module fce_bank (
     end
   end
 
-  always @(posedge clk) begin
+  fce_clock_gate u_merge_clock_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always @(posedge merge_clk) begin
     merge_scrub <= read_scrub;
     merge_index <= read_index;
     merge_signature <= read_signature;
@@ -273,7 +297,14 @@ module fce_bank (
     end
   end
 
-  always @(posedge clk) begin
+  fce_clock_gate u_write_clock_gate (
+    .clk(clk),
+    .enable(merge_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always @(posedge write_clk) begin
     write_scrub <= merge_scrub;
     write_index <= merge_index;
     write_entry <= written;
@@ -283,13 +314,24 @@ module fce_bank (
     evicted_signature <= entry[SIGNATURE +: 36];
     evicted_offset <= entry[23:0];
     evicted_age <= entry[AGE +: 2];
+  end
+
+  // landed write and record data, loaded behind a valid write register
+  // the record data is one cycle behind the record flags: the record queue ranks the flags
+  // a cycle before it takes the data, and a record comes only from a valid write register
+  fce_clock_gate u_landed_clock_gate (
+    .clk(clk),
+    .enable(write_valid),
+    .test_enable(scan_en),
+    .gated_clk(landed_clk)
+  );
+
+  always @(posedge landed_clk) begin
     landed_index <= write_index;
     landed_entry <= write_entry;
   end
 
-  // record data, one cycle behind the record flags
-  // the record queue ranks the flags a cycle before it takes the data
-  always @(posedge clk) begin
+  always @(posedge landed_clk) begin
     record_expired <= write_expired;
     record_class_reg <= write_class;
     record_signature <= evicted_signature;

@@ -25,12 +25,12 @@ module fce_cutoff (
 );
 
   reg  [2:0]   context_valid;
-  reg  [2:0]   context_last;
-  reg  [3:0]   context_mask [0:2];
-  reg  [3:0]   context_complete [0:2];
-  reg  [11:0]  context_bank [0:2];
-  reg  [95:0]  context_room [0:2];
-  reg  [55:0]  context_length [0:2];
+  wire [2:0]   context_last;
+  wire [3:0]   context_mask [0:2];
+  wire [3:0]   context_complete [0:2];
+  wire [11:0]  context_bank [0:2];
+  wire [95:0]  context_room [0:2];
+  wire [55:0]  context_length [0:2];
 
   reg          result_valid;
   reg          result_last;
@@ -90,7 +90,6 @@ module fce_cutoff (
   endgenerate
 
   // keep context, aligned with the bank pipeline
-  integer step;
   always @(posedge clk) begin
     if (!rst_n) begin
       context_valid <= 3'd0;
@@ -99,21 +98,70 @@ module fce_cutoff (
     end
   end
 
-  always @(posedge clk) begin
-    context_last <= {context_last[1:0], slot_last};
-    context_mask[0] <= slot_mask;
-    context_complete[0] <= slot_complete;
-    context_bank[0] <= slot_bank;
-    context_room[0] <= slot_room;
-    context_length[0] <= slot_length;
-    for (step = 1; step < 3; step = step + 1) begin
-      context_mask[step] <= context_mask[step-1];
-      context_complete[step] <= context_complete[step-1];
-      context_bank[step] <= context_bank[step-1];
-      context_room[step] <= context_room[step-1];
-      context_length[step] <= context_length[step-1];
+  // Each step of the context, the result and the final register load only with a valid
+  // slot, so each has a clock gate enabled by the valid that comes with the slot. The valid
+  // flags keep the free clock.
+  wire [2:0]   step_enable;
+
+  assign step_enable = {context_valid[1:0], slot_valid};
+
+  genvar step;
+  generate
+    for (step = 0; step < 3; step = step + 1) begin : g_context
+      wire         step_clk;
+      wire         last_in;
+      wire [3:0]   mask_in;
+      wire [3:0]   complete_in;
+      wire [11:0]  bank_in;
+      wire [95:0]  room_in;
+      wire [55:0]  length_in;
+      reg          last;
+      reg  [3:0]   mask;
+      reg  [3:0]   complete;
+      reg  [11:0]  bank;
+      reg  [95:0]  room;
+      reg  [55:0]  length;
+
+      if (step == 0) begin : g_first
+        assign last_in = slot_last;
+        assign mask_in = slot_mask;
+        assign complete_in = slot_complete;
+        assign bank_in = slot_bank;
+        assign room_in = slot_room;
+        assign length_in = slot_length;
+      end else begin : g_next
+        assign last_in = context_last[step-1];
+        assign mask_in = context_mask[step-1];
+        assign complete_in = context_complete[step-1];
+        assign bank_in = context_bank[step-1];
+        assign room_in = context_room[step-1];
+        assign length_in = context_length[step-1];
+      end
+
+      fce_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(step_enable[step]),
+        .test_enable(scan_en),
+        .gated_clk(step_clk)
+      );
+
+      always @(posedge step_clk) begin
+        last <= last_in;
+        mask <= mask_in;
+        complete <= complete_in;
+        bank <= bank_in;
+        room <= room_in;
+        length <= length_in;
+      end
+
+      assign context_last[step] = last;
+      assign context_mask[step] = mask;
+      assign context_complete[step] = complete;
+      assign context_bank[step] = bank;
+      assign context_room[step] = room;
+      assign context_length[step] = length;
     end
-  end
+  endgenerate
 
   assign return_bank = context_bank[2];
 
@@ -126,7 +174,16 @@ module fce_cutoff (
     end
   end
 
-  always @(posedge clk) begin
+  wire         result_clk;
+
+  fce_clock_gate u_result_clock_gate (
+    .clk(clk),
+    .enable(context_valid[2]),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always @(posedge result_clk) begin
     result_last <= context_last[2];
     result_mask <= context_mask[2];
     result_complete <= context_complete[2];
@@ -162,7 +219,16 @@ module fce_cutoff (
     end
   end
 
-  always @(posedge clk) begin
+  wire         final_clk;
+
+  fce_clock_gate u_final_clock_gate (
+    .clk(clk),
+    .enable(result_valid),
+    .test_enable(scan_en),
+    .gated_clk(final_clk)
+  );
+
+  always @(posedge final_clk) begin
     final_last <= result_last;
     final_mask <= result_mask;
     final_complete <= result_complete;

@@ -276,6 +276,7 @@ module fce_partition (
       fce_bank u_bank (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .read_epoch(read_epoch),
         .merge_epoch(merge_epoch),
         .scrub_start(scrub_start),
@@ -380,6 +381,7 @@ module fce_partition (
   fce_record_queue u_record_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .evict_valid(evict_valid),
     .evict_expired(evict_expired),
     .cut_valid(cut_valid),

@@ -1,6 +1,7 @@
 module fce_record_queue (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input  [7:0]   evict_valid,
   input  [7:0]   evict_expired,
   input  [7:0]   cut_valid,
@@ -22,7 +23,7 @@ module fce_record_queue (
   localparam PORTS = 4;
   localparam ROWS = 8 / PORTS;
 
-  reg  [92:0]  entry [0:7];
+  wire [92:0]  entry [0:7];
   reg  [2:0]   first;
   reg  [3:0]   count;
   reg  [2:0]   pending;
@@ -47,7 +48,6 @@ module fce_record_queue (
   reg  [2:0]   tail;
 
   wire         load;
-  wire [92:0]  next_head;
 
   // candidates, two a bank: eviction first, then cutoff
   // the valid flags arrive a cycle ahead of the record data
@@ -152,25 +152,46 @@ module fce_record_queue (
     end
   end
 
-  integer position;
-  always @(posedge clk) begin
-    for (position = 0; position < 8; position = position + 1) begin
-      if (row_write[position % PORTS][position / PORTS]) begin
-        entry[position] <= {column[position % PORTS], record_time};
+  // each entry has a clock gate enabled by its row write, since an entry is written in
+  // few cycles and holds in the rest
+  genvar position;
+  generate
+    for (position = 0; position < 8; position = position + 1) begin : g_entry
+      wire        entry_clk;
+      reg  [92:0] value;
+
+      fce_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(row_write[position % PORTS][position / PORTS]),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        value <= {column[position % PORTS], record_time};
       end
+
+      assign entry[position] = value;
     end
-  end
+  endgenerate
 
   // output register
   // entries whose data is still on its way are not loaded, and the late rec_ready only
-  // enables the register
+  // enables the register's clock gate
   assign load = (count != {1'b0, pending}) & (~head_valid | rec_ready);
-  assign next_head = (count != {1'b0, pending}) ? entry[first] : head;
 
-  always @(posedge clk) begin
-    if (!head_valid || rec_ready) begin
-      head <= next_head;
-    end
+  // the register changes only on a load, so its clock gate is enabled by load alone
+  wire head_clk;
+
+  fce_clock_gate u_head_clock_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head <= entry[first];
   end
 
   always @(posedge clk) begin

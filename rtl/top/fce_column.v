@@ -1,5 +1,6 @@
 module fce_column (
   input         clk,
+  input         scan_en,
   input  [1:0]  column,
   input         reset_in_n,
   output        north_rst_n,
@@ -133,7 +134,18 @@ module fce_column (
     end
   end
 
-  always @(posedge clk) begin
+  // The data of a request loads only with its valid, so each request register has a clock
+  // gate enabled by the valid that comes with it, as have the local read and the response.
+  wire req_clk;
+
+  fce_clock_gate u_req_clock_gate (
+    .clk(clk),
+    .enable(req_west_valid),
+    .test_enable(scan_en),
+    .gated_clk(req_clk)
+  );
+
+  always @(posedge req_clk) begin
     req_write <= req_west_write;
     req_addr <= req_west_addr;
     req_wdata <= req_west_wdata;
@@ -175,7 +187,16 @@ module fce_column (
     end
   end
 
-  always @(posedge clk) begin
+  wire request_clk;
+
+  fce_clock_gate u_request_clock_gate (
+    .clk(clk),
+    .enable(req_valid),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always @(posedge request_clk) begin
     request_write <= req_write;
     request_addr <= request_offset;
     request_wdata <= req_wdata;
@@ -303,7 +324,16 @@ module fce_column (
     end
   end
 
-  always @(posedge clk) begin
+  wire local_clk;
+
+  fce_clock_gate u_local_clock_gate (
+    .clk(clk),
+    .enable(local_access),
+    .test_enable(scan_en),
+    .gated_clk(local_clk)
+  );
+
+  always @(posedge local_clk) begin
     local_tag <= req_tag;
     if (req_write) begin
       local_data <= 32'd0;
@@ -326,7 +356,16 @@ module fce_column (
     end
   end
 
-  always @(posedge clk) begin
+  wire rsp_clk;
+
+  fce_clock_gate u_rsp_clock_gate (
+    .clk(clk),
+    .enable(rsp_east_valid || north_cfg_rvalid || south_cfg_rvalid || local_valid),
+    .test_enable(scan_en),
+    .gated_clk(rsp_clk)
+  );
+
+  always @(posedge rsp_clk) begin
     if (rsp_east_valid) begin
       rsp_data <= rsp_east_data;
       rsp_tag <= rsp_east_tag;

@@ -242,6 +242,7 @@ module tatting_fce (
 
   fce_column u_column0 (
     .clk(clk),
+    .scan_en(scan_en),
     .column(2'd0),
     .reset_in_n(reset_n),
     .north_rst_n(partition_rst_n[0]),
@@ -318,6 +319,7 @@ module tatting_fce (
 
   fce_column u_column1 (
     .clk(clk),
+    .scan_en(scan_en),
     .column(2'd1),
     .reset_in_n(reset_n),
     .north_rst_n(partition_rst_n[1]),
@@ -394,6 +396,7 @@ module tatting_fce (
 
   fce_column u_column2 (
     .clk(clk),
+    .scan_en(scan_en),
     .column(2'd2),
     .reset_in_n(reset_n),
     .north_rst_n(partition_rst_n[2]),
@@ -470,6 +473,7 @@ module tatting_fce (
 
   fce_column u_column3 (
     .clk(clk),
+    .scan_en(scan_en),
     .column(2'd3),
     .reset_in_n(reset_n),
     .north_rst_n(partition_rst_n[3]),
