@@ -76,6 +76,13 @@ reason = "class thresholds are 24 bits wide, so the upper byte of a configuratio
 [power]
 mode = "func"
 workload = "test=workload"
+# the full-load phase of the workload run alone: every stream offers a full
+# beat in every cycle, and the bench measures its rate over these 6,000 cycles
+# (cycles 3,285 to 9,285 at the bench's 0.944 ns clock), after a warm-up of
+# 500 cycles from the start of full load at 2,629.5 ns; written by
+# scripts/power_window.sh (Tatting-FCE Specification, Power, Power window)
+from_ns = 3101.5
+to_ns = 8765.5
 
 [[allow]]
 what = "constant_output"

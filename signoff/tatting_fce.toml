@@ -99,4 +99,11 @@ reason = "the partition's configuration block drives cfg_rdata[31:24] constant 0
 [power]
 mode = "func"
 workload = "test=workload"
+# the full-load phase of the workload run alone: every stream offers a full
+# beat in every cycle, and the bench measures its rate over these 6,000 cycles
+# (cycles 3,285 to 9,285 at the bench's 0.944 ns clock), after a warm-up of
+# 500 cycles from the start of full load at 2,629.5 ns; written by
+# scripts/power_window.sh (Tatting-FCE Specification, Power, Power window)
+from_ns = 3101.5
+to_ns = 8765.5
 # feed points over the bump landings: signoff/tatting_fce.sources.toml
