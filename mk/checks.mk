@@ -250,6 +250,9 @@ checks-bad-inputs: $(CHECK_DIR)/scan_partition/response.txt $(TOP_HANDOFF)/scan_
 	$(call must_fail,target-scan-wiring,$(PYTHON) scripts/targets.py scan-wiring --def $(BAD_DEF) --lef $(TARGET_LEFS))
 	$(call must_fail,target-ir-drop,$(PYTHON) scripts/targets.py ir-drop --partition-report tests/cases/signoff_report_high_drop.json \
 	  --top-report tests/cases/signoff_report_high_drop.json --top-def tests/cases/bad_top.def)
+	$(call must_fail,target-ir-drop-share,$(PYTHON) scripts/targets.py ir-drop \
+	  --partition-report tests/cases/signoff_report_partition_share.json \
+	  --top-report tests/cases/signoff_report_partition_share.json --top-def tests/cases/bad_top.def)
 	$(call must_fail,target-m6-bands,$(PYTHON) scripts/targets.py m6-bands --def $(BAD_DEF) --lef $(TARGET_LEFS))
 	@echo "every check failed on its bad input: PASS"
 
@@ -266,6 +269,67 @@ bist-bad-input: $(GATE_MODELS) $(TOP_NETLIST_TB) tests/cases/fakeregfile_128x64_
 $(CHECK_DIR)/scan_partition/response.txt:
 	$(MAKE) --no-print-directory scan-shift-partition
 
+# Planted faults. Each plant is applied once to its own copy in build/plants,
+# and passes only when its check fails there on a verdict. A plant that does
+# not apply, or a run that ends without a verdict, fails the target.
+PLANT_DIR := build/plants
+PLANT_SOURCES := Makefile mk tools rtl tb model tests scripts
+PLANT_NETLIST ?= $(PART_CHECK_NETLIST)
+PLANT_CHAINS ?= $(PART_HANDOFF)/scan_chains.txt
+PLANTS := stage-gate-beat-valid sram-gate-late register-gate-no-test-enable
+.PHONY: plant-faults $(addprefix plant-,$(PLANTS))
+
+plant-faults:
+	@failed=""; for plant in $(PLANTS); do \
+	  $(MAKE) --no-print-directory plant-$$plant || failed="$$failed $$plant"; done; \
+	  if [ -z "$$failed" ]; then echo "plant-faults PASS"; else echo "plant-faults FAIL:$$failed"; exit 1; fi
+
+# $(1) plant, $(2) bench run; the bench is built in the copy before the run,
+# so that a copy that does not build is never taken for a failed run
+define plant_bench
+	@rm -rf $(PLANT_DIR)/$(1)
+	@mkdir -p $(PLANT_DIR)/$(1)
+	@cp -r $(PLANT_SOURCES) $(PLANT_DIR)/$(1)
+	patch -d $(PLANT_DIR)/$(1) -p1 --fuzz=0 --batch --no-backup-if-mismatch < tests/cases/plants/$(1).patch
+	$(MAKE) --no-print-directory -C $(PLANT_DIR)/$(1) $(BENCH_DIR)/verilator/sim
+	@echo "plant $(1): bench run $(2)"
+	@$(MAKE) --no-print-directory -C $(PLANT_DIR)/$(1) bench-one TEST=$(2) > $(PLANT_DIR)/$(1)/bench.log 2>&1 || true
+	@log=$(PLANT_DIR)/$(1)/$(BENCH_DIR)/$(2).log; \
+	  if $(call bench_verdict,$$log); then echo "plant $(1): bench run $(2) passed, but must fail"; exit 1; \
+	  elif grep -q '^BENCH FAIL' $$log; then echo "plant $(1): bench run $(2) failed as it must"; \
+	    grep -m 3 '^ERROR' $$log; \
+	  else echo "plant $(1): bench run $(2) gave no verdict"; tail -n 5 $$log; exit 1; fi
+endef
+
+plant-stage-gate-beat-valid:
+	$(call plant_bench,stage-gate-beat-valid,aging)
+
+plant-sram-gate-late:
+	$(call plant_bench,sram-gate-late,workload)
+
+# a register clock gate whose test enable is tied low, planted in a copy of the
+# routed netlist; the shift must run to its end and the chain check must fail
+PLANT_SHIFT_DIR := $(PLANT_DIR)/register-gate-no-test-enable
+
+plant-register-gate-no-test-enable: $(GATE_MODELS) $(PLANT_NETLIST) $(PLANT_CHAINS) tb/scan_shift_partition.sv \
+  tb/scan_shift_body.svh tests/cases/plants/register_gate_no_test_enable.py
+	@rm -rf $(PLANT_SHIFT_DIR)
+	@mkdir -p $(PLANT_SHIFT_DIR)
+	$(PYTHON) tests/cases/plants/register_gate_no_test_enable.py --netlist $(PLANT_NETLIST) \
+	  --out $(PLANT_SHIFT_DIR)/$(PART).v
+	@printf '%s\n' $(GATE_MODELS) $(PLANT_SHIFT_DIR)/$(PART).v tb/scan_shift_partition.sv > $(PLANT_SHIFT_DIR)/files.f
+	$(PYTHON) scripts/scan_shift.py stimulus --description $(PLANT_CHAINS) --stimulus $(PLANT_SHIFT_DIR)/stimulus.txt
+	@echo "plant register-gate-no-test-enable: scan shift of the partition netlist"
+	$(call check_sim,$(PLANT_SHIFT_DIR)/files.f,scan_shift_partition,+cycles=$$(cat $(PLANT_SHIFT_DIR)/stimulus.txt.cycles) \
+	  +stimulus=$(PLANT_SHIFT_DIR)/stimulus.txt +response=$(PLANT_SHIFT_DIR)/response.txt,$(PLANT_SHIFT_DIR)/run.log) \
+	  || { tail -n 20 $(PLANT_SHIFT_DIR)/run.log; exit 1; }
+	@if $(PYTHON) scripts/scan_shift.py check --description $(PLANT_CHAINS) --stimulus $(PLANT_SHIFT_DIR)/stimulus.txt \
+	  --response $(PLANT_SHIFT_DIR)/response.txt > $(PLANT_SHIFT_DIR)/check.log 2>&1; then \
+	  echo "plant register-gate-no-test-enable: scan shift passed, but must fail"; exit 1; \
+	  elif grep -q ' FAIL (' $(PLANT_SHIFT_DIR)/check.log; then \
+	  echo "plant register-gate-no-test-enable: scan shift failed as it must"; grep ' FAIL (' $(PLANT_SHIFT_DIR)/check.log; \
+	  else echo "plant register-gate-no-test-enable: scan shift gave no chain verdict"; cat $(PLANT_SHIFT_DIR)/check.log; exit 1; fi
+
 # power of both levels by group, kind and unit, with the SRAMs' access rates,
 # from the sign-off runs' power and activity files; the run names given here
 # are written into the generated document
@@ -275,3 +339,29 @@ power-baseline: $(SHIFT_POWER)
 	@test -n "$(POWER_RUNS)" || { echo "POWER_RUNS must name the partition's and the top's run, for example POWER_RUNS='p15 t16'"; exit 1; }
 	$(PYTHON) scripts/power_baseline.py --partition build/signoff/$(PART) --partition-run $(word 1,$(POWER_RUNS)) \
 	  --top build/signoff/$(TOP) --top-run $(word 2,$(POWER_RUNS)) --shift-power $(SHIFT_POWER) --out doc/power_baseline.rst
+
+# the power window of the sign-off configurations: the full-load phase of the
+# workload run, from a run of a probed copy of the bench
+.PHONY: power-window
+power-window:
+	@mkdir -p $(CHECK_DIR)/power_window
+	$(PYTHON) scripts/power_window.py --tb tb --out $(CHECK_DIR)/power_window \
+	  --build "verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -I{tb} $(filter-out tb/%,$(BENCH_FILES)) \
+	    {tb}/$(BENCH_TOP).sv -Mdir $(CHECK_DIR)/power_window/obj -o sim" \
+	  --run "$(CHECK_DIR)/power_window/obj/sim +test=workload +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)"
+
+# summary of the base's sign-off over the power window, for the power tables
+# and the gate plan; the base's folders are only read
+BASE_RUNS ?=
+BASE_PARTITION ?=
+BASE_TOP ?=
+.PHONY: power-base-summary power-gate-plan
+power-base-summary:
+	@test -n "$(word 2,$(BASE_RUNS))" && test -n "$(BASE_PARTITION)" && test -n "$(BASE_TOP)" || \
+	  { echo "BASE_RUNS must name the base's partition and top runs, BASE_PARTITION and BASE_TOP their folders"; exit 1; }
+	$(PYTHON) scripts/power_baseline.py summary --partition $(BASE_PARTITION) --partition-run $(word 1,$(BASE_RUNS)) \
+	  --top $(BASE_TOP) --top-run $(word 2,$(BASE_RUNS)) --out doc/power_base.json
+
+# saving expected of each clock gate, from the base alone
+power-gate-plan: doc/power_base.json
+	$(PYTHON) scripts/power_baseline.py gate-plan --base doc/power_base.json --out doc/power_gate_plan.rst

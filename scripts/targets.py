@@ -296,7 +296,38 @@ def read_shift_power(path):
     return figures
 
 
+def read_sram_power(report_path, master):
+    path = os.path.join(os.path.dirname(report_path), "power", "instances.tsv")
+    if not os.path.exists(path):
+        raise CheckError(f"{path} is missing, so the SRAMs' own power is unknown")
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if not {"instance", "cell", "total_w"} <= set(header):
+            raise CheckError(f"{path} has no instance, cell and total_w columns")
+        column = {name: index for index, name in enumerate(header)}
+        power = {}
+        for line in handle:
+            words = line.rstrip("\n").split("\t")
+            if len(words) == len(header) and words[column["cell"]] == master:
+                power[words[column["instance"]]] = 1000 * float(words[column["total_w"]])
+    if not power:
+        raise CheckError(f"{path} lists no {master} instance")
+    return path, power
+
+
 def ir_drop(args):
+    design = Def(args.top_def)
+    copies = sum(1 for c in design.components.values() if c["master"] == args.block)
+    if copies == 0:
+        raise CheckError(f"{args.top_def} holds no {args.block}")
+
+    # SRAMs at no less than 2.5 mW each
+    sram_path, sram = read_sram_power(args.partition_report, args.sram_master)
+    sram_increase = sum(max(power, args.sram_mw) - power for power in sram.values())
+    print(f"partition: {len(sram)} SRAMs at {min(sram.values()):.3f} to {max(sram.values()):.3f} mW "
+          f"({sram_path}), each counted at no less than {args.sram_mw} mW, {sram_increase:+.2f} mW")
+    increase = {"partition": sram_increase, "top": copies * sram_increase}
+
     figures = read_shift_power(args.shift_power)
     partition_shift = figures.get(("shift_power_mw", "partition"))
     partition_registers = figures.get(("shift_registers", "partition"))
@@ -304,8 +335,6 @@ def ir_drop(args):
     if partition_shift is not None:
         # The top's own shift power is taken as the partition's per register,
         # and the top's grid carries every partition's current as well.
-        design = Def(args.top_def)
-        copies = sum(1 for c in design.components.values() if c["master"] == args.block)
         top_registers = sum(1 for c in design.components.values()
                             if re.match(r"(SDF|DFF|DHL|DLL)", c["master"]))
         shift = {"partition": partition_shift,
@@ -316,31 +345,45 @@ def ir_drop(args):
         shift = None
         notes.append("ESTIMATE: no scan-shift power run, so peak is taken as full load")
 
+    # The drop was analysed at the workload power, so the scale is taken from that power and
+    # not from full load, which holds the SRAMs' increase.
     levels = []
     for level, report_path in (("partition", args.partition_report), ("top", args.top_report)):
-        full_mw, worst_pct, rails = read_report(report_path)
-        shift_mw = shift[level] if shift else full_mw
-        peak_mw = max(full_mw, shift_mw)
-        scale = args.factor * peak_mw / full_mw
+        workload_mw, worst_pct, rails = read_report(report_path)
+        full_mw = workload_mw + increase[level]
+        peak_mw = max(full_mw, shift[level]) if shift else full_mw
+        scale = args.factor * peak_mw / workload_mw
         source = ""
         if not rails:
             rails = {"VDD": worst_pct, "VSS": worst_pct}
             source = ", both rails taken at the worst net's drop"
-        print(f"{level}: full load {full_mw:.1f} mW, scan shift {shift_mw:.1f} mW, "
-              f"drop scaled by {scale:.3f}{source}")
+        shift_text = f"{shift[level]:.1f} mW" if shift else "not run"
+        print(f"{level}: workload {workload_mw:.1f} mW, full load {full_mw:.1f} mW, scan shift {shift_text}, "
+              f"peak {peak_mw:.1f} mW, drop scaled by {scale:.3f}{source}")
         levels.append({rail: pct * scale for rail, pct in rails.items()})
     for note in notes:
         print(note)
-    passed = True
+
+    over = []
     for rail in sorted(set(levels[0]) | set(levels[1])):
         if rail not in levels[0] or rail not in levels[1]:
             raise CheckError(f"rail {rail} is not reported at both levels")
+        for level, drops, share in (("partition", levels[0], args.partition_share),
+                                    ("top", levels[1], args.top_share)):
+            if drops[rail] > share:
+                over.append(f"{rail} {level} {drops[rail]:.3f}% over its share of {share}%")
+            print(f"{rail}: {level} {drops[rail]:.3f}% against its share of {share}%")
+            print(f"FIGURE ir_drop_peak_pct {level} {rail} {drops[rail]:.3f}")
         total = levels[0][rail] + levels[1][rail]
-        passed &= total <= args.limit
-        print(f"{rail}: partition {levels[0][rail]:.3f}% + top {levels[1][rail]:.3f}% = {total:.3f}%")
+        if total > args.limit:
+            over.append(f"{rail} sum {total:.3f}% over {args.limit}%")
+        print(f"{rail}: partition {levels[0][rail]:.3f}% + top {levels[1][rail]:.3f}% = {total:.3f}% "
+              f"against {args.limit}%")
         print(f"FIGURE ir_drop_peak_pct {rail} {total:.3f}")
+    for line in over:
+        print(f"drop too high: {line}")
     print("ESTIMATE")
-    return verdict(passed)
+    return verdict(not over)
 
 
 def band_list(low, high, origin, pitch, offset, height):
@@ -450,6 +493,10 @@ def main():
     command.add_argument("--block", default="fce_partition")
     command.add_argument("--factor", type=float, default=1.25)
     command.add_argument("--limit", type=float, default=3.0)
+    command.add_argument("--partition-share", type=float, default=0.75)
+    command.add_argument("--top-share", type=float, default=2.25)
+    command.add_argument("--sram-master", default="fakeregfile_128x64")
+    command.add_argument("--sram-mw", type=float, default=2.5)
 
     command = commands.add_parser("m6-bands")
     command.add_argument("--def", dest="def_path", required=True)
