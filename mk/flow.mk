@@ -68,6 +68,7 @@ $(PART_DIR)/$(1).sum: $(2) FORCE
 endef
 
 FLOORPLAN_INPUTS := $(PART_DIR)/1_synth.v $(PART_CONSTRAINTS) $(PART_SCRIPTS)/floorplan.tcl \
+  $(PART_SCRIPTS)/pin_placement.tcl \
   $(PART_SCRIPTS)/scan_swap.tcl $(PART_SCRIPTS)/settings.tcl $(COMMON_TCL)
 PDN_INPUTS := $(PART_DIR)/2_floorplan.odb $(PART_SCRIPTS)/pdn.tcl $(PART_SCRIPTS)/settings.tcl $(COMMON_TCL)
 PLACE_INPUTS := $(PART_DIR)/3_pdn.odb $(PART_CONSTRAINTS) $(PART_SCRIPTS)/place.tcl \

@@ -1,9 +1,14 @@
 # Two-opt on the greedy order: a stretch of at most the window is reversed
-# wherever that shortens the chain, and the ends stay where they are.
-proc improve_order {order window passes} {
+# wherever that shortens the chain, and the ends stay where they are. A flop
+# may carry its clock net as a fourth field. A hop between two clock gates'
+# registers costs the penalty on top of its length, because their trees
+# share little of the clock path and the derates then ask for a hold buffer
+# on the scan input.
+proc improve_order {order window passes {penalty 0}} {
   set count [llength $order]
   set xs [lmap flop $order {lindex $flop 1}]
   set ys [lmap flop $order {lindex $flop 2}]
+  set ds [lmap flop $order {lindex $flop 3}]
   set index {}
   for {set k 0} {$k < $count} {incr k} {
     lappend index $k
@@ -25,8 +30,14 @@ proc improve_order {order window passes} {
         set cy [lindex $ys $c]
         set ex [lindex $xs $e]
         set ey [lindex $ys $e]
-        set before [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $ex) + abs($cy - $ey)}]
-        set after [expr {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $ex) + abs($by - $ey)}]
+        set ad [lindex $ds $a]
+        set bd [lindex $ds $b]
+        set cd [lindex $ds $c]
+        set ed [lindex $ds $e]
+        set before [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $ex) + abs($cy - $ey) + \
+          $penalty * (($ad ne $bd) + ($cd ne $ed))}]
+        set after [expr {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $ex) + abs($by - $ey) + \
+          $penalty * (($ad ne $cd) + ($bd ne $ed))}]
         if {$after < $before} {
           set index [lreplace $index $i $j {*}[lreverse [lrange $index $i $j]]]
           set improved 1

@@ -8,21 +8,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # SRAM clock pins
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the registers around them, which costs hold buffers at every
-# SRAM input. Their clock pins leave the clock net here and join the leaf net
-# of the nearest register after the tree is built.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin $sram_clock_pin_names {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clock_pins $iterm
-    $iterm disconnect
-  }
-}
+# Each SRAM port clock comes from a clock gate of its own, placed beside the
+# pin, and the gate is a sink of the tree like a register. The tree below
+# every gate is built and balanced with the ungated registers.
+source flow/common/clock_gates.tcl
+set sram_gates [sram_clock_gates $block $sram_clock_pin_names]
+puts "sram clock pins: [llength $sram_gates], each behind its own clock gate"
 
 # clock tree
 set_wire_rc -clock -layer $clock_wire_layer
@@ -30,32 +21,6 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   {*}[tool_options clock_tree]
-
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set register_clocks {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set clock_pin [$inst findITerm CLK]
-    lappend register_clocks [concat [centre [$inst getBBox]] [list [$clock_pin getNet]]]
-  }
-}
-foreach iterm $sram_clock_pins {
-  lassign [centre [$iterm getBBox]] x y
-  set best ""
-  set best_distance inf
-  foreach register $register_clocks {
-    lassign $register rx ry net
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-}
-puts "sram clock pins: [llength $sram_clock_pins] joined to register leaf nets"
 
 # timing repair behind the tree
 # The constraints are read again now that the tree is built, so that port
@@ -85,5 +50,6 @@ report_checks -path_delay min -group_path_count 10 -fields {fanout} > $build_dir
 report_wns
 report_tns
 report_worst_slack -min
+report_clock_gates $block $build_dir/reports/cts_clock_gates.rpt
 
 save_stage 5_cts

@@ -56,9 +56,16 @@ set die_height [expr {$periods * $band_pitch}]
 set core_height [expr {$die_height - 2 * $die_margin_y}]
 set width_step 0.432
 set die_width [expr {ceil(($core_needed / $core_height + 2 * $die_margin_x) / $width_step - 1e-6) * $width_step}]
+puts [format "outline from the cells: cells %.1f um2, srams %.1f um2, die %.3f x %.3f um" \
+  $cell_area $sram_area $die_width $die_height]
+
+# Release 2.0 removed the hold muxes behind its clock gates, which would
+# shrink the derived outline, so the die stays at the frozen outline that
+# the top's rows and landing lattice are built around.
+lassign $die_outline die_width die_height
 set core_width [expr {$die_width - 2 * $die_margin_x}]
-puts [format "outline: cells %.1f um2, srams %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-  $cell_area $sram_area $die_width $die_height $core_width $core_height]
+set core_height [expr {$die_height - 2 * $die_margin_y}]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -130,37 +137,12 @@ for {set period 0} {$period < $periods} {incr period} {
 # pins
 # Descriptors and decisions face the port datapath on the north edge. The
 # rest faces the spine on the south edge, with the test pins at its east
-# corner and the clock near the middle for a balanced tree.
-proc port_names {bases} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    regexp {^([^\[]+)} [$bterm getName] -> base
-    if {[lsearch -exact $bases $base] >= 0} {
-      lappend names [$bterm getName]
-    }
-  }
-  return $names
-}
-set south_end [expr {$die_width - 1.0}]
-set test_start [expr {$south_end - $test_corner_length}]
-set middle [expr {$die_width / 2}]
-set spine_ports {}
-foreach bterm [$block getBTerms] {
-  regexp {^([^\[]+)} [$bterm getName] -> base
-  if {[lsearch -exact [concat $outer_ports $test_ports $clock_ports] $base] < 0} {
-    lappend spine_ports [$bterm getName]
-  }
-}
-set_io_pin_constraint -pin_names [port_names $outer_ports] -region top:*
-set_io_pin_constraint -pin_names [port_names $test_ports] -region bottom:$test_start-$south_end
-set_io_pin_constraint -pin_names [port_names $clock_ports] \
-  -region bottom:[expr {$middle - $clock_pin_window}]-[expr {$middle + $clock_pin_window}]
-set_io_pin_constraint -pin_names $spine_ports -region bottom:1.0-[expr {$test_start - 0.5}]
-place_pins \
-  -hor_layers $pin_layers_horizontal \
-  -ver_layers $pin_layers_vertical \
-  -corner_avoidance 1.0 \
-  -min_distance $pin_spacing
+# corner and the clock near the middle for a balanced tree. The pins stand
+# where release 1.1 placed them, which the top's spine, columns and ports are
+# built around: a pin placement made from release 2.0's cells put the
+# descriptors at the other end of the north edge and raised the top's global
+# routing from 352,000 to 391,000 um, which overflowed (run t22).
+source flow/$design/pin_placement.tcl
 
 report_design_area
 save_stage 2_floorplan

@@ -7,17 +7,17 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # placement
-# A placement by wire length alone gives the pin placer its cell positions,
-# and the timing-driven placement starts from it. The chains are stitched on
-# the final positions, so the placer never pulls flops together for the sake
-# of their scan wires.
-global_placement -skip_io -density $place_density
-place_pins \
-  -hor_layers $pin_layers_horizontal \
-  -ver_layers $pin_layers_vertical \
-  -corner_avoidance 1.0 \
-  -min_distance $pin_spacing
+# A placement by wire length alone starts the timing-driven one. The chains
+# are stitched on the final positions, so the placer never pulls flops
+# together for the sake of their scan wires.
+global_placement -density $place_density
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# clock gates: those of the SRAM ports beside their macros' clock pins, the
+# others amid their registers
+source flow/common/clock_gates.tcl
+place_sram_clock_gates [ord::get_db_block] $sram_clock_pin_names $sram_halo_x
+place_register_clock_gates [ord::get_db_block]
 source flow/$design/scan_stitch.tcl
 
 # port buffers and electrical repair
@@ -47,6 +47,7 @@ report_checks -path_delay min -group_path_count 5 > $build_dir/reports/place_hol
 report_wns
 report_tns
 report_worst_slack -min
+report_clock_gates [ord::get_db_block] $build_dir/reports/place_clock_gates.rpt
 
 save_stage 4_place
 write_verilog $build_dir/4_place.v

@@ -3,7 +3,9 @@
 # runs north through the east half of its strip and back south through the
 # west half, so that both of its ends lie near the south edge where the test
 # pins are. Within a half the chain takes one horizontal band after the other
-# and, inside a band, always the nearest flop not yet taken.
+# and, inside a band, always the nearest flop not yet taken. The order is
+# then shortened, and kept within one clock gate's registers where that
+# costs little wire.
 source flow/common/scan_order.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,7 +15,8 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFHx* [[$inst getMaster] getName]]} {
     set location [$inst getLocation]
-    lappend flops [list $inst [lindex $location 0] [lindex $location 1]]
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list $inst [lindex $location 0] [lindex $location 1] $clock]
   }
 }
 set flops [lsort -integer -index 1 $flops]
@@ -74,7 +77,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set going_south [band_order [lmap flop $west {lreplace $flop 2 2 [expr {-[lindex $flop 2]}]}] $band $x [expr {-$y}]]
   set going_south [lmap flop $going_south {lreplace $flop 2 2 [expr {-[lindex $flop 2]}]}]
   set order [concat $going_north $going_south]
-  set order [improve_order $order $scan_order_window $scan_order_passes]
+  set order [improve_order $order $scan_order_window $scan_order_passes [expr {round($scan_gate_penalty * $dbu)}]]
 
   # scan_in[k] to the first flop, each flop to the next, the last to scan_out[k]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -5,6 +5,7 @@
 set utilization 0.54
 set routed_growth 1.083
 set aspect_ratio 2.0
+set die_outline {171.936 84.24}
 set die_margin_x 0.432
 set die_margin_y 0.54
 set sram_master fakeregfile_128x64
@@ -23,7 +24,8 @@ set band_pitch 6.48
 set band_offset 2.16
 set band_height 2.16
 
-# pins
+# pins, placed by flow/fce_partition/pin_placement.tcl and checked against
+# these sides and layers
 set outer_ports {desc_valid desc_data desc_ready keep_valid keep_len}
 set test_ports {scan_en test_mode scan_in scan_out bist_run bist_done bist_fail}
 set clock_ports {clk rst_n}
@@ -64,6 +66,9 @@ set scan_band_height 5.4
 # two-opt over stretches of 100 flops shortened that order by 15%.
 set scan_order_window 100
 set scan_order_passes 4
+# A hop between registers of two clock gates took a hold buffer on most scan
+# inputs (run p19: 3,056 hold buffers against 1,571 without the gates).
+set scan_gate_penalty 2.0
 
 # clock tree
 set sram_clock_pin_names {rclk wclk}
@@ -89,4 +94,5 @@ set physical_cells {TAPCELL_ASAP7_75t_R FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set spef_corners {slow typical fast}
 
 # ECO on the routed partition
-set sram_leaf_buffer BUFx16f_ASAP7_75t_L
+set eco_setup_margin 0
+set eco_hold_margin 0

@@ -183,5 +183,7 @@ report_checks -path_delay min -group_path_count 10 -fields {fanout} > $build_dir
 report_wns
 report_tns
 report_worst_slack -min
+source flow/common/clock_gates.tcl
+report_clock_gates $block $build_dir/reports/cts_clock_gates.rpt
 
 save_stage 5_cts

@@ -26,6 +26,10 @@ foreach {low high} [list [$core yMin] [[partition_box 4] yMin] [[partition_box 0
 global_placement -skip_io -density $place_density
 source flow/$design/pins.tcl
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# clock gates amid their registers
+source flow/common/clock_gates.tcl
+place_register_clock_gates [ord::get_db_block]
 source flow/$design/scan_stitch.tcl
 foreach strip $strips {
   odb::dbBlockage_destroy $strip
@@ -55,6 +59,7 @@ report_checks -path_delay min -group_path_count 5 > $build_dir/reports/place_hol
 report_wns
 report_tns
 report_worst_slack -min
+report_clock_gates [ord::get_db_block] $build_dir/reports/place_clock_gates.rpt
 
 # utilization of the spine, the strips and the end blocks
 set west [[partition_box 0] xMin]
