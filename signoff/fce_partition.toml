@@ -80,9 +80,15 @@ workload = "test=workload"
 # beat in every cycle, and the bench measures its rate over these 6,000 cycles
 # (cycles 3,285 to 9,285 at the bench's 0.944 ns clock), after a warm-up of
 # 500 cycles from the start of full load at 2,629.5 ns; written by
-# scripts/power_window.sh (Tatting-FCE Specification, Power, Power window)
+# make power-window (Tatting-FCE Specification, Power, Power window)
 from_ns = 3101.5
 to_ns = 8765.5
+
+# release 2.0: at most half of the base's power over the same window
+# (release 1.1's layouts, 69.077 mW, run p17w)
+[[goal]]
+figure = "power_mw"
+max = 34.54
 
 [[allow]]
 what = "constant_output"

@@ -67,7 +67,7 @@ set scan_band_height 5.4
 set scan_order_window 100
 set scan_order_passes 4
 # A hop between registers of two clock gates took a hold buffer on most scan
-# inputs (run p19: 3,056 hold buffers against 1,571 without the gates).
+# inputs (run p20: 3,056 hold buffers against 1,571 without the gates).
 set scan_gate_penalty 2.0
 
 # clock tree
