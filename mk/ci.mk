@@ -4,7 +4,7 @@ ci:
 
 # every view of both levels, with the chain and TAP descriptions
 .PHONY: handoff
-handoff: handoff-partition handoff-top scan-description
+handoff: handoff-partition handoff-top scan-description $(PART_POWER_VIEW)
 
 # every level from a clean checkout to GDS, then sign-off of each, the
 # hand-off views and the project's own checks; the top reads the partition's

@@ -219,6 +219,15 @@ $(HANDOFF_DIR)/$(PART)_%.sdc: $(PART_DIR)/handoff_sdc.sum
 .PHONY: handoff-partition
 handoff-partition: $(HANDOFF_VIEWS)
 
+# power view at the typical corner, from the partition's own sign-off run at
+# the bench's clock of that run
+PART_POWER_VIEW := $(HANDOFF_DIR)/$(PART)_typical_power.lib
+PART_POWER_REPORT := build/signoff/$(PART)/report.json
+PART_POWER_RUN ?= in build/signoff/$(PART)
+$(PART_POWER_VIEW): $(HANDOFF_DIR)/$(PART)_typical.lib $(PART_POWER_REPORT) scripts/liberty_power.py
+	$(PYTHON) scripts/liberty_power.py --lib $< --report $(PART_POWER_REPORT) --period-ns 0.944 \
+	  --run "$(PART_POWER_RUN)" --out $@
+
 ROUTED_PICTURE := doc/images/$(PART)_routed.png
 .PHONY: picture-routed
 picture-routed: $(PART_DIR)/final.def
