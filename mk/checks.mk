@@ -36,7 +36,7 @@ CHECK_LIBS := $(filter %_INVBUF_RVT_SS_nldm_220122.lib %_SEQ_RVT_SS_nldm_220123.
 
 .PHONY: checks checks-bad-inputs scan-description scan-shift scan-shift-partition scan-shift-top \
   four-state bist-netlist flat-timing
-checks: check-top-sources scan-description scan-shift four-state bist-netlist flat-timing targets
+checks: check-top-sources scan-description scan-shift four-state bist-netlist flat-timing targets report-gate-enables
 
 # chain and TAP descriptions for product test
 PART_HANDOFF := $(PART_DIR)/handoff
@@ -253,6 +253,8 @@ checks-bad-inputs: $(CHECK_DIR)/scan_partition/response.txt $(TOP_HANDOFF)/scan_
 	$(call must_fail,target-ir-drop-share,$(PYTHON) scripts/targets.py ir-drop \
 	  --partition-report tests/cases/signoff_report_partition_share.json \
 	  --top-report tests/cases/signoff_report_partition_share.json --top-def tests/cases/bad_top.def)
+	$(call must_fail,gate-enables,$(MAKE) --no-print-directory gate-enable-partition MODE=func CORNER=slow \
+	  GATE_ENABLE_DIR=$(BAD_RUN_DIR)/gate_enables GATE_ENABLE_SDC=tests/cases/gate_enable_late.sdc)
 	$(call must_fail,target-m6-bands,$(PYTHON) scripts/targets.py m6-bands --def $(BAD_DEF) --lef $(TARGET_LEFS))
 	@echo "every check failed on its bad input: PASS"
 
@@ -365,3 +367,34 @@ power-base-summary:
 # saving expected of each clock gate, from the base alone
 power-gate-plan: doc/power_base.json
 	$(PYTHON) scripts/power_baseline.py gate-plan --base doc/power_base.json --out doc/power_gate_plan.rst
+
+# clock-gating checks of every gate by mode, setup at SS and hold at FF, on
+# the final databases, one corner a session
+GATE_ENABLE_DIR := $(CHECK_DIR)/gate_enables
+GATE_ENABLE_RUNS := $(foreach level,partition top,$(foreach mode,$(PART_MODES),$(foreach corner,$(CHECK_CORNERS),$(level)_$(mode)_$(corner))))
+gate_enable_env_partition = DESIGN=$(PART) BUILD_DIR=$(BUILT)/$(PART_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  MACRO_LEFS="$(MACRO_LEFS)" LIB_FILES="$(CHECK_LIBS_$(2))" SPEF=$(call PART_CHECK_SPEF,$(2)) \
+  MODE_SDC=$(or $(GATE_ENABLE_SDC),constraints/$(PART)/$(1).sdc)
+gate_enable_env_top = DESIGN=$(TOP) BUILD_DIR=$(BUILT)/$(TOP_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  MACRO_LEFS="$(PART_CHECK_LEF)" \
+  LIB_FILES="$(CHECK_KIT_LIBS_$(2)) $(BUILT)/$(TOP_PART_VIEWS)/$(PART)_$(2).lib" \
+  SPEF=$(call TOP_CHECK_SPEF,$(2)) MODE_SDC=constraints/$(TOP)/$(1).sdc
+CHECK_KIT_LIBS_slow := $(CHECK_KIT_LIBS)
+CHECK_KIT_LIBS_fast := $(CHECK_KIT_LIBS_FAST)
+
+.PHONY: report-gate-enables
+report-gate-enables:
+	@mkdir -p $(GATE_ENABLE_DIR)
+	@failed=0; for run in $(GATE_ENABLE_RUNS); do \
+	  set -- $$(echo $$run | tr _ ' '); \
+	  $(MAKE) --no-print-directory gate-enable-$$1 MODE=$$2 CORNER=$$3 || failed=1; done; \
+	  if [ $$failed = 0 ]; then echo "gate enables PASS"; else echo "gate enables FAIL"; exit 1; fi
+
+.PHONY: gate-enable-partition gate-enable-top
+gate-enable-partition gate-enable-top: gate-enable-%:
+	@mkdir -p $(GATE_ENABLE_DIR)
+	@$(call gate_enable_env_$*,$(MODE),$(CORNER)) MODE=$(MODE) CORNER=$(CORNER) \
+	  REPORT=$(GATE_ENABLE_DIR)/$*_$(MODE)_$(CORNER).rpt PNR_THREADS=4 \
+	  $(PNR_RUN) scripts/gate_enables.tcl > $(GATE_ENABLE_DIR)/$*_$(MODE)_$(CORNER).log 2>&1; \
+	  grep -E '^(FIGURE|PASS|FAIL|gate enables)' $(GATE_ENABLE_DIR)/$*_$(MODE)_$(CORNER).log; \
+	  grep -qx PASS $(GATE_ENABLE_DIR)/$*_$(MODE)_$(CORNER).log
