@@ -6,6 +6,14 @@ synth = "build/fce_partition/synth.v"
 def = "build/fce_partition/final.def"
 gds = "build/fce_partition/final.gds"
 
+# an SRAM model that fails on any port clock edge without an access, so that
+# a port clock gate enabled too often is caught, which no function shows
+[[extra_bench]]
+top = "tb_tatting_fce"
+files = ["rtl/models/asap7_cells.v", "tests/cases/fakeregfile_128x64_gated.v", "model/fce_ref_model.sv", "tb/tb_tatting_fce.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload", "+test=tap"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fce_partition/func.sdc"]
