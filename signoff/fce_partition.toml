@@ -10,7 +10,10 @@ gds = "build/fce_partition/final.gds"
 # a port clock gate enabled too often is caught, which no function shows
 [[extra_bench]]
 top = "tb_tatting_fce"
-files = ["rtl/models/asap7_cells.v", "tests/cases/fakeregfile_128x64_gated.v", "model/fce_ref_model.sv", "tb/tb_tatting_fce.sv"]
+files = ["rtl/top/fce_axi_slave.v", "rtl/top/fce_clock_reset.v", "rtl/top/fce_column.v", "rtl/top/fce_export.v",
+         "rtl/top/fce_tap.v", "rtl/top/fce_test_control.v", "rtl/top/fce_timestamp.v", "rtl/top/tatting_fce.v",
+         "rtl/models/asap7_cells.v", "tests/cases/fakeregfile_128x64_gated.v", "model/fce_ref_model.sv",
+         "tb/tb_tatting_fce.sv"]
 inc = ["tb"]
 plusargs = ["+test=workload", "+test=tap"]
 
