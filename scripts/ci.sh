@@ -11,7 +11,7 @@ mkdir -p "$log_dir"
 signoff_step() {
     local out=$1
     shift
-    signoff run "$@" --out "$out" -j 4 > "$out.txt" 2>&1
+    signoff run "$@" --out "$out" -j "${SIGNOFF_JOBS:-6}" > "$out.txt" 2>&1
     local status=$?
     cat "$out.txt"
     [ "$status" -eq 0 ] || return 1
