@@ -419,3 +419,190 @@ statistics paragraph of Top function and the Revision history.
 
 E14 was not found by the review. It is the one mutant of the sign-off
 mutant check that the design's own testbench cannot catch.
+
+
+Release 2.0: power recovery at full load
+========================================
+
+The plan for release 2.0 (Tatting-FCE Specification, Clocks, resets and
+modes, Clock gates, and Power, Release 2.0) was reviewed against the
+requirements and the rest of the plan by reading, for faults between its
+parts in operation, at mode changes and against the budgets. G1 to G4 came
+from that reading. D1 to D8 came to light in the design work that followed:
+in the layouts, the sign-off runs and the planted faults.
+
+Each planted fault was applied once to a scratch copy by ``make
+plant-faults`` and must make its check fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault planted
+     - Check
+     - Result
+   * - A bank's stage 6 gate enabled by the beat's valid alone
+       (``request_valid``), so a scrub step does not load the stage
+     - testbench, ``+test=aging``
+     - fails: ``ERROR cycle 49282: record 5901b40034e8000019004006 matches
+       no expected record``. The ten other runs pass, since the sweep
+       writes the SRAM without the stage.
+   * - An SRAM read gate enabled one cycle late
+     - testbench, ``+test=workload``
+     - fails: ``ERROR cycle 2855: partition 3 beat 36 lane 0 keep_len 64,
+       expected 0``. Every run fails.
+   * - A register gate whose test enable is tied low, in a copy of the
+       routed partition netlist
+     - ``make scan-shift`` on that netlist
+     - fails: 258 of 258 bits differ on the chain through the gate (a class
+       gate of the release 1.1 netlist). On a 2.0 netlist, with a bank's
+       landed-write gate planted, chains 0 to 2 fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The sign-off's power averages the whole workload run, whose banks are
+       read in about 20% of cycles, while the full-load phase reads each in
+       about 30%. A gated SRAM then draws about 1.3 mW over the run and 1.85
+       mW at full load, so a goal met on the average is missed at full load
+       by about 4 mW a partition.
+     - serious
+     - The power is taken over the full-load phase, 3,101.5 to 8,765.5 ns
+       of the workload run (``[power]`` window, ``make power-window``). The
+       base was measured again over the same window (runs p17w and t21w:
+       69.08 mW a partition, 566.73 mW for the die), and the goals are half
+       of those figures.
+     - sign-off ``power`` and ``goals`` of both levels in the closing run,
+       with the before-and-after tables of the specification
+   * - G2
+     - A bank stage's gate enabled by a beat's valid never loads the age
+       scrub's index on a link idle for four epochs, so an expired cut
+       entry is never invalidated, its age matches the epoch again, and the
+       flow's next packet is kept at 0 bytes instead of min(L, T).
+     - serious
+     - Each bank stage's gate is enabled by that stage's own slot valid, a
+       descriptor group or a scrub step. The sweep after reset or BIST
+       writes through the SRAM's write port and needs no stage register.
+     - ``+test=aging`` and the table census after a sweep; the planted
+       fault above fails the aging run
+   * - G3
+     - The locked 0.6% and 1.8% equal each level's share only while the
+       workload is the peak. With SRAMs counted at 2.5 mW the peak is about
+       1.3 times the gated workload, so a partition at 0.6% would stand near
+       0.99% at 1.25 times peak, over its 0.75% share, while the 3% sum
+       still passes.
+     - minor
+     - The project's drop check takes each SRAM at the larger of its
+       sign-off power and 2.5 mW, and holds each level to 0.75% and 2.25% at
+       1.25 times peak besides the sum.
+     - ``make target-ir-drop``; it fails as it must on a report whose
+       partition share is over while the sum passes (``make
+       checks-bad-inputs``)
+   * - G4
+     - The plan called BIST ungated while its enables pass the same gates
+       after the collar mux, so the BIST power figure (47 mW of SRAM a
+       partition) contradicted the design.
+     - minor
+     - BIST power follows March C-'s one access a cycle, 2.85 mW an SRAM and
+       22.8 mW a partition, bounded by the base's 46.72 mW of SRAM at which
+       the grid was signed off.
+     - Tatting-FCE Specification, Power, BIST power; ``make bist-netlist``
+       through the TAP on every macro
+   * - D1
+     - The floorplan sized the partition's outline from its cell area. With
+       the hold muxes behind the gates gone, the die came out 168.48 um wide
+       instead of 171.936, the partition lost 47 landing sites a rail, and
+       the top's grid had no connection to six partitions (PDN-0233).
+     - serious
+     - The outline is set to release 1.1's, 171.936 x 84.24 um, and the
+       cell-derived figure is only reported.
+     - run t22 (failed), every run from p19; sign-off ``goals``
+       (``die_area_um2``)
+   * - D2
+     - The partition's pins were placed from the placement of 2.0's cells,
+       which put the descriptor pins at the other end of the north edge.
+       The top's global routing grew from 352,000 to 391,000 um and
+       overflowed.
+     - serious
+     - Every pin stands where release 1.1 placed it
+       (``flow/fce_partition/pin_placement.tcl``, generated from run p17's
+       DEF).
+     - run t23 (failed); runs t25 and the closing run route
+   * - D3
+     - A scan chain ordered by place alone steps between registers of
+       different gates in most hops. Their branches share little of the
+       clock path, so the derates asked for a hold buffer on most such
+       scan inputs: 3,056 hold buffers against 1,571 in release 1.1, and a
+       utilization of 55.8% against 54% within one point.
+     - major
+     - A hop between two gates' registers costs 2 um more in the chain
+       order. Hold buffers fell to 1,595 and utilization to 54.4%, and the
+       scan wiring rose from 3.12% to 3.92% of the partition's wiring.
+     - runs p20 and p21; ``make target-utilization``, ``make
+       target-scan-wiring``
+   * - D4
+     - The simulator evaluates every gated clock in a pass of its own. With
+       the gate model's latch written as a scheduled assignment the
+       testbench ran three times slower than release 1.1's, and the aging
+       run took 140 s.
+     - minor
+     - The model's latch assigns at once, which is exact for a latch that
+       opens while the clock is low. The testbench runs about 2.5 times
+       slower than release 1.1's, the aging run 73 s.
+     - ``make bench`` times; sign-off ``bench``, ``gatesim`` and
+       ``mutants``
+   * - D5
+     - At full load a slot enters the cutoff unit in every cycle, so its
+       five new gates (context, result and final registers) are enabled in
+       every cycle of the window and save nothing there.
+     - minor
+     - None. The gates hold the registers at lower load and when idle, and
+       their own power is small. The gate plan gives their saving as 0 at
+       full load.
+     - ``doc/power_gate_plan.rst``; the power tables of the closing run
+   * - D6
+     - The partition's timing model reads the descriptor valid paths about
+       69 ps better than flat timing (base layouts, ``desc1_valid[2]`` into
+       partition 1 at SS). Of that, 44 ps is where the 425 ps input budget
+       counts from: through the model the reference register is the one
+       nearest the mean arrival of the top's own registers, while flat
+       timing takes the mean of all registers, and the partitions' registers
+       sit 34 ps after the top's (the tree's partition lead of 18 ps and the
+       tap buffers' overshoot), with 8 ps more because flat timing picks its
+       reference before it reads the parasitics. The other 25 ps is real:
+       the model's setup arcs are written without derates, while flat timing
+       derates the partition's data path late and its capture clock early.
+     - major
+     - The layout keeps its 60 ps margin on the descriptor valid ports'
+       input delay. A model written with the partition's derates moves only
+       the check arcs and brings the two readings within 0.3 ps when both
+       count from the same reference, but on the base layouts it shows 14
+       valid pins failing hold at FF by up to 5.1 ps, which the top would
+       have to repair. That change was not made for release 2.0.
+     - ``make flat-timing``; open item in the README
+   * - D7
+     - The top's worst setup path through the record port (``rec_ready``
+       into ``u_export.head_data``) closed at +7.3 ps in release 1.1. It
+       carries 87 ps of hold buffers that the repair on global routes put on
+       the ``pop`` net and at the register inputs, while hold through those
+       paths on the final layout is +44.5 ps or more. The rest is the port's
+       470 ps budget, the 96-bit hold mux and the select's fanout.
+     - minor
+     - None in release 2.0. Removing the hold buffers that the final layout
+       does not need would recover about 60 ps, by an estimate on release
+       1.1's wires.
+     - sign-off ``slack`` of the top; open item in the README
+   * - D8
+     - In func and bist modes the scan bypass registers' gate has its enable
+       held at 0 by ``test_mode`` and its test enable at 0 by ``scan_en``,
+       so those registers get no clock edge in the timing of those modes.
+     - minor
+     - None needed. They load only in capture, where ``test_mode`` is 1,
+       and shift, where ``scan_en`` is 1, and both modes time them.
+     - sign-off ``slack`` and ``clocks`` in shift and capture

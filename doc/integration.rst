@@ -356,6 +356,26 @@ at 1, so ``axi_clk`` stops and ``axi_phase`` stays 1 and shows no edge that
 does not occur. In test_mode ``axi_phase`` carries no meaning (Tatting-FCE
 Interface, AXI4-Lite port).
 
+Gated clocks
+------------
+
+From release 2.0 each partition gates the clock of every SRAM port and of
+the register groups that hold in most cycles, 87 clock gates (ICGx1) in a
+partition and 16 in the top's columns (Tatting-FCE Specification, Clocks,
+resets and modes, Clock gates). The gates are inside the hardened
+partitions and the top, so nothing changes at the chip's ports: ``clk`` is
+still one clock, every gate is a node of its tree, and the tree below each
+gate is balanced with the ungated registers. The timing models carry the
+resulting insertion delay, and the gates' enables are timed by their
+clock-gating checks in every mode.
+
+In scan shift every register gate is open on ``scan_en``, so each scan
+flip-flop shifts on every ``clk`` edge as before. The SRAM port gates have
+their test enable held low, and in test_mode their enables are low too, so
+the SRAM clocks stay off in shift and capture, as the SRAMs stayed idle
+before. BIST reaches the SRAMs through the same port gates as functional
+traffic.
+
 Clock arrival
 -------------
 

@@ -840,6 +840,132 @@ Modes
 test_mode is set through the TAP's SCAN_MODE instruction and reaches the clk
 domain through a two-flop synchronizer.
 
+Clock gates
+-----------
+
+Release 2.0 gates the clock of every SRAM port and of the register groups
+that hold their value in most cycles. Each gate is an ``fce_clock_gate``
+(ICGx1, a latch on the enable and an AND), instantiated in the RTL.
+Synthesis infers no gates and keeps these. A register gate drives one group
+of at least 16 flip-flops that share one load enable, and its test enable is
+``scan_en``, so every scan flip-flop is clocked in shift. Smaller groups keep
+their hold mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 10 28 16
+
+   * - Unit
+     - Gate
+     - Flip-flops a gate
+     - Enable
+     - Test enable
+   * - ``g_bank[*].u_ram``
+     - ``u_read_clock_gate`` (SRAM ``rclk``)
+     - SRAM
+     - the SRAM's read enable (``ren_in``)
+     - low
+   * - ``g_bank[*].u_ram``
+     - ``u_write_clock_gate`` (SRAM ``wclk``)
+     - SRAM
+     - the SRAM's write enable (``wen_in``)
+     - low
+   * - ``g_bank[*].u_ram``
+     - ``u_bypass_clock_gate``
+     - 64
+     - ``test_mode`` and the bank's write
+     - ``scan_en``
+   * - ``g_bank[*].u_bank``
+     - ``u_read_clock_gate`` (stage 6)
+     - 89
+     - slot to the read port (a group or a scrub step)
+     - ``scan_en``
+   * - ``g_bank[*].u_bank``
+     - ``u_merge_clock_gate`` (stage 7)
+     - 158
+     - ``read_valid``
+     - ``scan_en``
+   * - ``g_bank[*].u_bank``
+     - ``u_write_clock_gate`` (write register)
+     - 163
+     - ``merge_valid``
+     - ``scan_en``
+   * - ``g_bank[*].u_bank``
+     - ``u_landed_clock_gate`` (landed write, record data)
+     - 138
+     - ``write_valid``
+     - ``scan_en``
+   * - ``u_record_queue``
+     - ``g_entry[*].u_clock_gate`` (8 entries)
+     - 93
+     - the entry's row write
+     - ``scan_en``
+   * - ``u_record_queue``
+     - ``u_head_clock_gate`` (output register)
+     - 93
+     - ``load``
+     - ``scan_en``
+   * - ``u_cutoff``
+     - ``g_context[*].u_clock_gate`` (3 steps)
+     - 173
+     - ``slot_valid``, ``context_valid[0]``, ``context_valid[1]``
+     - ``scan_en``
+   * - ``u_cutoff``
+     - ``u_result_clock_gate``
+     - 257
+     - ``context_valid[2]``
+     - ``scan_en``
+   * - ``u_cutoff``
+     - ``u_final_clock_gate``
+     - 65
+     - ``result_valid``
+     - ``scan_en``
+   * - ``u_column*`` (top)
+     - ``u_req_clock_gate``, ``u_request_clock_gate``
+     - 45, 40
+     - ``req_west_valid``, ``req_valid``
+     - ``scan_en``
+   * - ``u_column*`` (top)
+     - ``u_local_clock_gate``, ``u_rsp_clock_gate``
+     - 34, 34
+     - ``local_access``, any response valid
+     - ``scan_en``
+
+The 17 gates of release 1.1 stay: the BIST engine's (test enable low) and
+one a class in the threshold table. A partition has 87 gates and the top 16.
+
+The SRAM port gates are enabled by the nets that drive ``ren_in`` and
+``wen_in``, after the collar mux and the ``test_mode`` term, so BIST reaches
+the SRAMs through them as the functional path does. The SRAM is idle in
+``test_mode`` and no scan flip-flop is behind these gates, so their test
+enable is held low, as for the BIST gate, and the SRAM clocks stay off in
+shift and capture.
+
+A bank stage's gate is enabled by that stage's own slot valid, which comes
+with a descriptor group or with an age scrub step. A gate enabled by the
+beat's valid alone would never load a scrub step's index on an idle link, so
+an expired entry would never be invalidated (G2 in the Tatting-FCE Design
+Review). The sweep after reset or BIST writes the SRAM through the write port
+directly and needs no stage register. Every register behind a gate is read
+only while the valid that comes with it is set, so the values that the gate
+holds in other cycles are never used.
+
+Each gate is a node of the clk tree, and the tree below it is built and
+balanced with the ungated registers. The SRAM port gates stand beside their
+macros' clock pins and drive those pins alone. A gate's enable is timed by the
+gate's clock-gating check at the gate's clock pin, which is earlier than its
+registers by the gate and its branch, at most 142 ps at SS in the partition
+and 167 ps at the top (run p22 and t26). The worst enables are the SRAM write
+gates' from the ingress sweep state (+125.6 ps at SS) and, at the top, the
+column response gates' from the partitions' read valid (+171.1 ps at SS).
+Every gate's check passes in every mode at SS and FF (``make
+report-gate-enables``).
+
+The saving expected of each gate, estimated from the base's power over the
+power window (see Power, Release 2.0), is the generated table below.
+
+.. include:: power_gate_plan.rst
+
 
 Test
 ====
@@ -984,7 +1110,11 @@ die to the east and west and 0.54 um to the north and south.
      - 171.936 um (14,484 um2 of die)
 
 The first outline came from the cell area after the scan swap, and
-placement and repair then added 4.3 points. A height of
+placement and repair then added 4.3 points. Release 2.0 keeps this outline
+and the pins of release 1.1, although its clock gates took the hold muxes
+out and its cells alone would give a die 3.5 um narrower: the floorplan
+takes the outline as set and places every pin where run p17 placed it. A
+height of
 whole band periods, with the band in the middle third of each period, puts the
 bands of the MX copy on the same lattice as those of the R0 copy.
 
@@ -1239,37 +1369,89 @@ same analysis. The
 derivation's 0.5% is an upper estimate, since M7 carries a share of the
 vertical current and the landings' sites sit in a lattice rather than a disc.
 
-Baseline for release 2.0
-------------------------
+Power window
+------------
 
-Release 2.0 will recover power at full load, starting from the sign-off of
-runs p17 and t21. The tables below are generated by ``make power-baseline``
-from those sign-off runs' own files: the instance powers of the power
-analysis (workload run, func mode, TT) and the toggle density and duty of
-every pin that it annotates from the simulated workload. The read and write
-rates are the duty of each SRAM's ``ren_in`` and ``wen_in``, which change
-only at clock edges, so they give the share of cycles that read or write. A
-flip-flop's toggle rate counts its output transitions a cycle. One whose
-output changes in fewer than 1% of cycles spends nearly all of its power on
-its clock pin, which a clock gate would save. The groups are the instances'
-cells (SRAMs and partitions, flip-flops and latches, clock buffers and
-clock gates, the rest), and the kinds are the sign-off's figures. At the top
-each partition counts at the partition's sign-off power.
+With clock gates the power follows the access rate, so the sign-off takes
+power over the workload run's full-load phase alone, set by ``from_ns`` and
+``to_ns`` in the ``[power]`` section of both sign-off configurations. The
+workload run (``+test=workload``) programs the class thresholds, then puts
+every stream at full load, each offering a full beat in every cycle. It
+waits 500 cycles for the pipeline and the queues to fill and measures the
+accepted rate over the next 6,000 cycles. That measurement is the window:
+cycles 3,285 to 9,285 of the run, 3,101.5 to 8,765.5 ns at the bench's
+0.944 ns clock. Full load starts at 2,629.5 ns, and the run continues at line
+rate and drains until 14,895.8 ns. The bench prints no times, so ``make
+power-window`` runs a copy of it with a line that prints the time at each of
+these points, and gives the two figures.
+
+Over the window each bank's SRAM is read in 26.9 to 33.1% of cycles and
+written in 27.0 to 33.0%, against 17.5 to 22.8% over the whole run, and the
+base (release 1.1's layouts of runs p17 and t21, measured again over the
+window as runs p17w and t21w) draws 69.08 mW a partition, against 66.84 mW
+over the whole run. The top's own cells draw 14.12 mW, so the die draws
+14.12 + 8 x 69.08 = 566.73 mW, the sign-off's count of each partition copy at
+its own run's power.
+
+Release 2.0
+-----------
+
+Release 2.0 lowers the power at full load by the clock gates of Clocks,
+resets and modes, Clock gates. Its goals, set in the project's sign-off
+configurations as goals on ``power_mw``, are half of the base's figures over
+the same window: 34.54 mW a partition and 283.37 mW for the die. They are the
+release's own targets and stay out of the locked limits.
+
+The saving comes nearly all from the SRAM port clocks. The kit's SRAM model
+charges 1.345 pJ on every edge of ``rclk`` and ``wclk``, so a port clocked in
+every cycle draws 2.85 mW at 1.059 GHz. Gated, it draws that only in the
+cycles that read or write, about 0.30 of them at full load. The base's
+14.12 mW of top logic and the partitions' other logic change little, and the
+register gates take off what their flip-flops' clock pins drew in the
+cycles that hold.
+
+The tables below are generated by ``make power-baseline`` from the sign-off
+runs' own files: the instance powers of the power analysis (workload run,
+func mode, TT, over the window) and the toggle density and duty of every pin
+that it annotates from the simulated workload, with the base's figures from
+``doc/power_base.json`` (``make power-base-summary``, runs p17w and t21w). The
+read and write rates are the duty of each SRAM's ``ren_in`` and ``wen_in``,
+which change only at clock edges, and the clock-edge rate is that of its
+``rclk`` and ``wclk`` pins. A flip-flop's toggle rate counts its output
+transitions a cycle.
 
 .. include:: power_baseline.rst
 
-Read from these tables: every bank's SRAM is read in 17.5 to 21.7% of
-cycles and written in 18.7 to 22.8%, while its ``rclk`` and ``wclk`` run in
-every cycle, and the model charges each edge whether or not the bank reads
-or writes. Gating each SRAM clock by its enable would take its energy to
-about a fifth, the larger of the read and write shares, if the gate's own
-power is small beside it. Among the partition's flip-flops, the bank
-registers draw the most (6.39 mW), and 38% of them toggle in under 1% of
-cycles; in ``u_record_queue`` and ``u_cutoff`` 85 to 87% do, which marks
-them as the next candidates for clock gating. Scan shift draws 17.47 mW a
-partition against 66.84 mW at full load, so full load stays the peak after
-gating unless it falls below 17.47 mW; the power script takes the larger of
-the two as it does now.
+Scan shift, peak and drop
+-------------------------
+
+Scan shift runs at 200 MHz with every SRAM clock off, since the SRAM port
+gates' test enables are held low and ``test_mode`` keeps their enables low,
+and every register gate open on ``scan_en``. ``make shift-power`` measures it
+on the routed partition's netlist. The peak is the larger of full load and
+scan shift at each level.
+
+The requirements count 2.5 mW for each SRAM, more than the gated model draws
+at full load (about 1.8 mW), so the project's drop check at 1.25 times peak
+(``make target-ir-drop``) takes each SRAM at the larger of its sign-off power
+and 2.5 mW. Static drop follows current, so each level's drop from its
+sign-off analysis is scaled by 1.25 times that peak over the power at which
+it was analysed. The locked limits (0.6% in a partition and 1.8% at the top,
+at the workload's power) equal each level's share only while the workload is
+the peak, so the check also holds each level to its own share at 1.25 times
+peak, 0.75% in a partition and 2.25% at the top, besides the 3% sum of both.
+
+BIST power
+----------
+
+BIST reaches each SRAM through the same port gates as the functional path,
+after the collar mux. March C- makes one access a cycle to every SRAM of a
+partition at once, a read or a write, for 10 x 128 = 1,280 cycles, so each
+SRAM takes two edges of 1.345 pJ a cycle on one of its port clocks, 2.85 mW,
+and the eight draw 22.8 mW a partition. That is below the base's 46.72 mW of
+SRAM a partition (run p17), at which the grid was signed off, so the drop in
+BIST stays below that of the base at full load. The BIST engine's own
+registers are on their own clock gate, and the rest of the partition idles.
 
 Budgets
 =======
@@ -1507,11 +1689,14 @@ Revision history
      - ECO on the routed 1.0 top, with the RTL and bench changes as a patch
        applied to a copy of the 1.0 sources; trials e01 to e06, signed off
        in run e07 (1.0 rebuilt in runs p14 and t14)
-   * - 2.0, in development
+   * - 2.0
      - (see the README)
      - the statistics clear in the sources, ``ID`` 0x7FCE0003, IDCODE
-       0x3FCE0A01
-     - RTL to GDS at both levels
+       0x3FCE0A01; clock gates on every SRAM port and on the registers
+       that hold in most cycles, power at full load 43% of 1.1's in a
+       partition
+     - RTL to GDS at both levels, signed off in runs p22 and t26 (``make
+       signoff`` on 824db63), after trials p18 to p21 and t22 to t25
 
 The ECO of release 1.1 added 2,049 cells and moved none. An AND2 went ahead
 of each of the 1,792 counter bits' D pins (ahead of the scan mux inside

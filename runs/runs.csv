@@ -49,3 +49,15 @@ t19-top-reorder-after-repair,final,,,,0,,134632,"chain stretches ordered again a
 t20-top-descriptor-margin,final,,,,0,,134632,"layout takes desc*_valid input delay 60 ps later: flat setup at SS +28.8 ps, scan wiring 3.36%"
 p17-partition-closing,final,16.0,0.0,5.6,0,0,14484,"make signoff on b7d5ade: SIGNOFF PASS, final DEF equal to p14's"
 t21-top-closing,final,7.3,0.0,6.9,0,0,134632,"same run: SIGNOFF PASS, 29 passed; every project check passed (flat setup +28.8 ps, scan wiring 3.36%); 29,326 placed cells; IR 0.473% VDD, 0.412% VSS; make signoff exit 0"
+p17w-partition-window,power,,,,,,14484,"release 1.1's partition rebuilt (DEF equal to p17's), sign-off power alone over the window 3101.5 to 8765.5 ns: 69.077 mW"
+t21w-top-window,power,,,,,,134632,"release 1.1's top rebuilt (DEF equal to t21's), sign-off power alone over the window: own cells 14.118 mW; die 14.118 + 8 x 69.077 = 566.73 mW"
+p18-partition-first-gates,route,-7.1,,,0,,14193,"first layout with clock gates; outline derived from the cells, 168.48 um wide; no ECO: record count 7 ps short, 11 pins over the slew limit; power 30.395 mW over the window"
+t22-top-on-p18,pdn,,,,,,,"grid failed (PDN-0233): the narrower partition had 47 landing sites a rail fewer"
+p19-partition-outline-set,final,,,,0,,14484,"outline set to 1.1's; pins placed from 2.0's cells; 636 clock and 2,361 hold buffers in the tree stage; routed ECO changed 903 cells (wns -91.4 to 0)"
+t23-top-on-p19,route,,,,overflow,,134632,"pins moved (525 of 553 by more than 1 um): global routing 391,064 um against 351,981 in t21, GRT-0116"
+p20-partition-pins-set,final,,,,0,,14484,"pins of 1.1 (from p17's DEF); 830 clock and 3,056 hold buffers in the tree stage; utilization 55.8% (FAIL), scan wiring 3.12%"
+t24-top-on-p20,route,,,,978,,134632,"global routing 371,616 um; overflow 978 after incremental repair; stopped in detailed routing"
+p21-partition-gate-aware-chains,final,12.3,0.0,10.2,0,,14484,"2 um a hop between gates' registers in the chain order: 1,595 hold buffers, utilization 54.4%, scan wiring 3.92%; ECO 69 cells; sign-off timing PASS; power 29.98 mW"
+t25-top-on-p21,final,,,,0,,134632,"global routing 358,552 um (2.7% of the die over capacity); sign-off slack, electrical, parasitics and corners PASS"
+p22-partition-closing,final,12.3,0.0,10.2,0,0,14484,"make signoff on 824db63: SIGNOFF PASS; DEF equal to p21's; 29.98 mW against 69.08 (goal 34.54); survivors: write gate enable stuck at 1, bypass_load inverted"
+p22m-partition-mutants,mutants,,,,,,14484,"mutants alone with the SRAM model that fails on a port clock edge without an access: 30 of 30, 19 of 20 (bypass_load inverted survives)"
