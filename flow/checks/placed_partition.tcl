@@ -452,16 +452,75 @@ set message [format "scan wiring %.0f um (%.0f um flop to flop) of %.0f um at pl
 puts "note $message, against 4% of routed wire"
 
 # constraints
+# A register behind a clock gate whose enable and test enable this mode holds
+# low gets no clock edge here, and its inputs no check: the scan bypass
+# registers load only in test_mode and are timed in shift and capture. Those
+# are counted apart, and anything else that check_setup lists fails.
+proc behind_held_gate {pin_name} {
+  set inst [[ord::get_db_block] findInst [regsub {/[^/]+$} $pin_name {}]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [[$iterm getInst] getName]
+      return [expr {[llength [get_property [get_pins $gate/GCLK] clocks]] == 0}]
+    }
+  }
+  return 0
+}
+# a scan input that only such a register drives
+proc driven_from_held_gate {pin_name} {
+  set inst [[ord::get_db_block] findInst [regsub {/[^/]+$} $pin_name {}]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm [regsub {^.*/} $pin_name {}]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [behind_held_gate "[[$driver getInst] getName]/CLK"]
+    }
+  }
+  return 0
+}
 sta::redirect_string_begin
 check_setup -verbose
 set setup_report [sta::redirect_string_end]
-if {[regexp {Warning} $setup_report]} {
-  puts [join [lrange [split $setup_report "\n"] 0 20] "\n"]
-  foreach line [regexp -all -inline {There are \d+ [^.]+} $setup_report] {
-    fail $line
+set kind ""
+set held [dict create]
+set listed [dict create]
+foreach line [split $setup_report "\n"] {
+  if {[regexp {There are \d+ ([^.]+)} $line -> kind]} {
+    dict set listed $kind {}
+    dict set held $kind 0
+  } elseif {$kind ne "" && [regexp {^\s+(\S+)\s*$} $line -> pin_name]} {
+    if {[behind_held_gate $pin_name] || [driven_from_held_gate $pin_name]} {
+      dict incr held $kind
+    } else {
+      dict lappend listed $kind $pin_name
+    }
   }
-} else {
-  pass "check_setup is clean: no unconstrained endpoint, no port without a delay"
+}
+set clean 1
+dict for {kind pins} $listed {
+  if {[dict get $held $kind] > 0} {
+    puts "note [dict get $held $kind] $kind behind clock gates that this mode holds off"
+  }
+  if {[llength $pins] > 0} {
+    puts "     [join [lrange $pins 0 9] "\n     "]"
+    fail "[llength $pins] $kind"
+    set clean 0
+  }
+}
+if {$clean} {
+  pass "check_setup lists no unconstrained endpoint and no port without a delay beyond the gated registers"
 }
 
 # every mode's constraints, read after the checks above
