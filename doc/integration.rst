@@ -205,32 +205,42 @@ landings, 72 a landing, to ``build/tatting_fce/reports/bump_sources.toml``.
 The top's sign-off IR analysis and the floorplan analysis
 (``make top-ir-plan``) are both fed at these points.
 
-Current
--------
+Power by mode
+-------------
 
-Peak power is the larger of full load and scan shift, and full load is the
-peak (66.8 mW a partition at full load against 17.3 mW in scan shift). The
-die draws 547 mW at full load, the partitions' 66.8 mW each and the top's own
-13 mW (Tatting-FCE Specification, Power).
+Release 2.0 gates the SRAM port clocks and most register clocks, so its power
+follows the load. The figures are the sign-off's, at TT, with the SRAM
+model's Liberty power (an estimate, since the model has a typical view only).
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
-     - Power
-     - Current a rail
-     - Current a bump (28 bumps a rail)
-   * - full load
-     - 547 mW
-     - 781 mA
-     - 27.9 mA
-   * - 1.25 times peak
-     - 684 mW
-     - 976 mA
-     - 34.9 mA
+   * - Mode
+     - Partition
+     - Die
+     - Source
+   * - full load, every stream at a full beat each cycle
+     - 29.98 mW (SRAMs 14.98)
+     - 253.13 mW (the top's own 13.29)
+     - sign-off ``power`` over the full-load window, runs p22 and t26
+   * - scan shift at 200 MHz, SRAM clocks off
+     - 9.14 mW
+     - about 79 mW
+     - ``make shift-power`` on the routed partition; the top's registers at
+       the partition's power a register
+   * - BIST, March C- on every SRAM
+     - SRAMs 22.8 mW, one access a cycle each
+     - about 182 mW of SRAM
+     - derived (Tatting-FCE Specification, Power, BIST power)
+   * - full load, release 1.1
+     - 69.08 mW
+     - 566.73 mW
+     - runs p17w and t21w, same window
 
-The full-load currents are those of the Tatting-FCE Specification, Power,
-Derivation. The second row is the first scaled by 1.25.
+Full load is the peak. Counting each SRAM at the requirements' 2.5 mW, as
+the drop check does, a partition draws 35.0 mW and the die 293.3 mW at full
+load, 419 mA a rail at 0.7 V, and 1.25 times that is 524 mA, 18.7 mA a bump
+of the 28 a rail. The grid was signed off in release 1.1 at 781 mA a rail.
 
 Static IR drop
 --------------

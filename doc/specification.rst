@@ -1233,6 +1233,12 @@ share (R7).
 Power
 =====
 
+Release 2.0 draws 29.98 mW a partition and 253.13 mW for the die at full
+load, over the workload's full-load phase, against 69.08 and 566.73 mW for
+release 1.1 over the same phase (runs p22 and t26 against p17w and t21w,
+Release 2.0 below). The rest of this section up to Derivation gives the
+figures of release 1.1, at which the grid was planned and signed off.
+
 Peak power is the larger of full load (minimum-size packets on all eight
 streams) and scan shift. The plan estimated full load at about 250 mW: 2.5 mW
 for each of the 64 SRAMs and about 90 mW of clock and logic. Scan shift runs

@@ -61,3 +61,6 @@ p21-partition-gate-aware-chains,final,12.3,0.0,10.2,0,,14484,"2 um a hop between
 t25-top-on-p21,final,,,,0,,134632,"global routing 358,552 um (2.7% of the die over capacity); sign-off slack, electrical, parasitics and corners PASS"
 p22-partition-closing,final,12.3,0.0,10.2,0,0,14484,"make signoff on 824db63: SIGNOFF PASS; DEF equal to p21's; 29.98 mW against 69.08 (goal 34.54); survivors: write gate enable stuck at 1, bypass_load inverted"
 p22m-partition-mutants,mutants,,,,,,14484,"mutants alone with the SRAM model that fails on a port clock edge without an access: 30 of 30, 19 of 20 (bypass_load inverted survives)"
+t26-top-closing,final,8.4,0.0,7.9,0,0,134632,"make signoff on 824db63: SIGNOFF PASS, 29 passed; DEF equal to t25's; 253.13 mW against 566.73 (goal 283.37); every project check passed (flat setup +40.9 ps, scan wiring 3.57%); 29,222 placed cells; make signoff exit 0 in 162 minutes"
+d2p-partition-drc-seeds,drc,,,,,0,14484,"sign-off DRC alone with --seed 2, 3 and 4 on p22's layout: PASS each; with p22's draw 94 of 162 windows (58.0%)"
+d2t-top-drc-seed2,drc,,,,,,134632,"sign-off DRC alone with --seed 2 on t26's layout: stopped after 67 of 278 windows"

@@ -19,7 +19,7 @@ phase a partition draws 29.98 mW against 69.08 mW, and the die
 (goals at most half). The closing `make signoff` ran on commit 824db63 from
 a clean checkout and an empty build folder (runs p22 and t26,
 `runs/p22-t26-release-2.0.rst`) and gave SIGNOFF PASS
-for the partition (run p22); the top's sign-off (run t26) and the project's checks of that run were still running when this README was written. Release 2.0 is not made yet: its release runs are running.
+at both levels, and every project check passed (`make signoff` exit 0, 162 minutes). {{RELEASE_SENTENCE}}
 
 **The releases are 1.0, 1.1 and 2.0**, at their own commits:
 
@@ -49,29 +49,29 @@ in `runs/signoff.csv`.
 | Target | Specification | Measured | Status | Source |
 |---|---|---|---|---|
 | Partition power at full load | at most half of 1.1's 69.08 mW (34.54 mW) | 29.98 mW (43.4%): SRAMs 14.98, flip-flops 7.55, clock tree 3.36 | met | run p22, sign-off `goals` |
-| Die power at full load | at most half of 1.1's 566.73 mW (283.37 mW) | 253.13 mW (44.7%) | met (top sign-off still running) | run t26, sign-off `goals` |
+| Die power at full load | at most half of 1.1's 566.73 mW (283.37 mW) | 253.13 mW (44.7%): the top's own 13.29 mW and eight partitions at 29.98 mW | met | run t26, sign-off `goals` |
 | Throughput per stream | at least 2.25 descriptors a cycle | 2.407 (slowest stream) | met | bench `+test=workload`, sign-off `goals` |
 | Latency, beats held by no replay | at most 10 cycles | 9 | met | bench `+test=workload` |
 | Partition, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +12.3 ps, hold +10.2 ps, clock slew 27.1 ps, skew 34.8 ps | met | run p22 |
-| Top, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | run t26 still running | pending | run t26 |
+| Top, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +8.4 ps, hold +7.9 ps, clock slew 39.6 ps, no slew over the limit | met | run t26 |
 | Clock-gating checks of every gate | no negative slack, every mode, SS and FF | worst enable setup +125.6 ps (partition, func and bist), hold +95.7 ps (top) | met | `make report-gate-enables` |
 | Partition static IR drop | at most 0.6% | 0.373% VDD, 0.363% VSS, fed at its 793 landing sites a rail | met | run p22 |
-| Top static IR drop | at most 1.8% | run t26 still running | pending | run t26 |
-| Static IR drop at 1.25 x peak | 3% a rail summed, 0.75% and 2.25% a level, SRAMs at no less than 2.5 mW | run t26 still running | pending | `make target-ir-drop` |
+| Top static IR drop | at most 1.8% | 0.406% VDD, 0.363% VSS with the partitions at 29.98 mW each (253.1 mW) | met | run t26 |
+| Static IR drop at 1.25 x peak | 3% a rail summed, 0.75% and 2.25% a level, SRAMs at no less than 2.5 mW | partition 0.544% and 0.529%, top 0.588% and 0.526%, sum 1.132% VDD and 1.055% VSS | met | `make target-ir-drop`, runs p22 and t26 |
 | Outline | partition at most 14,700 um2, top at most 136,600 um2 | 171.936 x 84.24 um (14,484 um2), 720.576 x 186.84 um (134,632 um2), as in 1.1 | met | sign-off `goals` |
-| Partition utilization | 54%, on the routed partition | run t26 still running | pending | `make targets` |
-| Flat timing across the hierarchy | no negative slack | run t26 still running | pending | `make flat-timing` |
+| Partition utilization | 54%, on the routed partition | 54.4% of the core outside the SRAMs | met | `make targets` |
+| Flat timing across the hierarchy | no negative slack | boundary setup +40.9 ps (func and bist, SS), hold +14.8 ps (func and bist, FF) | met | `make flat-timing` |
 | Port budgets | 425 / 380 / 470 / 940 ps, TAP 8 ns, scan 2 ns | set in every mode | met | sign-off `sdc` check |
-| SLVT share | at most 32% | run t26 still running | pending | `make targets` |
-| Top channels | at most 10 um | run t26 still running | pending | `make targets` |
-| Chain balance | within one flop; top chains no longer | run t26 still running | pending | `make targets`, `make scan-shift` |
-| Scan wiring share | under 4% a level | run t26 still running | pending | `make targets` |
-| BIST of every macro, final netlist | under 50,000 cycles | run t26 still running | pending | `make bist-netlist` |
-| Mutants | 1.0's bar: every mutant caught or proved equivalent | partition 29 of 30 and 19 of 20 in control logic (96.7% and 95%), top run t26 still running; survivors below | not met | sign-off `mutants` |
-| Coverage | 90% of lines and branches | partition 99.6% and 99.5%, top run t26 still running | met | sign-off `coverage` |
-| DRC windows checked | at least half of each die | partition 94 of 162 (58.0%) in four draws, top run t26 still running | pending | sign-off `drc` with `--seed`, `scripts/drc_windows.py` |
+| SLVT share | at most 32% | partition 7.6%, top 7.9%, all 7.7% | met | `make targets` |
+| Top channels | at most 10 um | 9.936 um widest | met | `make targets` |
+| Chain balance | within one flop; top chains no longer | partition 2,322 to 2,323, top 1,450 to 1,451; all 36 chains shift | met | `make targets`, `make scan-shift` |
+| Scan wiring share | under 4% a level | partition 3.92%, top 3.57% (of 288,457 um) | met | `make targets` |
+| BIST of every macro, final netlist | under 50,000 cycles | 4,513 cycles, every macro passes | met | `make bist-netlist` |
+| Mutants | 1.0's bar: every mutant caught or proved equivalent | partition 29 of 30 and 19 of 20 in control logic (96.7% and 95%; 30 of 30 with the extra testbench of run p22m), top 30 of 30 and 20 of 20 (96.7% and 100% by its own testbench, what a release counts); survivors under Status | not met | sign-off `mutants` |
+| Coverage | 90% of lines and branches | partition 99.6% and 99.5%, top 99.3% and 99.2% | met | sign-off `coverage` |
+| DRC windows checked | at least half of each die | partition 94 of 162 (58.0%) in four draws, all passing; top 278 of 1,387 (20.0%) in one draw | not met at the top | sign-off `drc` with `--seed`, `scripts/drc_windows.py` |
 | Partition size | 38,900 placed cells (corrected plan; 28,000 first estimate) | 41,996 placed cells in the sign-off count | see note | run p22 |
-| Top size | 29,700 cells of its own after routing (corrected plan; 17,000 first estimate) | run t26 still running placed cells in the sign-off count | see note | run t26 |
+| Top size | 29,700 cells of its own after routing (corrected plan; 17,000 first estimate) | 29,222 placed cells in the sign-off count | see note | run t26 |
 
 The specification corrects the planned sizes to the counts of runs p06 and
 t08 (Tatting-FCE Specification, Overview), with the reason: 64 SRAMs and the
@@ -100,9 +100,15 @@ Closed:
   chains ordered with a cost on each hop between two gates' registers, which
   halved the hold buffers on scan inputs; a routed timing ECO in the
   partition (`runs/p18-t25-clock-gates.rst`).
-- SIGNOFF PASS for the partition in the closing run (p22), with 29.98 mW at
-  full load against the goal of 34.54 mW; every clock-gating check passes in
-  every mode at SS and FF (`make report-gate-enables`).
+- SIGNOFF PASS at both levels in one `make signoff` from a clean checkout
+  (runs p22 and t26, on 824db63), with the power goals met (29.98 mW a
+  partition, 253.13 mW for the die), and every project check on its layouts:
+  flat timing across the hierarchy, scan shift through all 36 chains, the
+  four-state run, BIST through the TAP on the final netlists and every target
+  script, the drop at 1.25 x peak by level and summed among them. Every
+  clock-gating check passes in every mode at SS and FF, with the worst enable
+  paths read (`make report-gate-enables`, on layouts equal to p22's and
+  t26's). Scan shift draws 9.14 mW a partition, against 17.47 mW in 1.1.
 - The drop check at 1.25 x peak takes each SRAM at no less than 2.5 mW and
   holds each level to its share (review item G3). Each of the three gate
   faults planted in scratch copies fails its check (`make plant-faults`,
@@ -112,9 +118,7 @@ Closed:
 
 Open items and known limits:
 
-- The top's sign-off of the closing run (t26), the project's checks of that
-  run, the release runs and CI were still running when this was written.
-- One mutant of the partition survives every testbench: the scan bypass
+{{OPEN_RELEASE}}- One mutant of the partition survives every testbench: the scan bypass
   register's load enable inverted (`g_bank[2].u_ram.bypass_load`). It shows
   only in the read data of scan mode, which the testbench does not check
   against a model. A second survivor, an SRAM write gate's enable stuck at 1,
@@ -131,10 +135,12 @@ Open items and known limits:
   the model's reading counts it from the top's own (44 ps). A model written
   with the derates was not adopted, since it shows 14 valid pins failing
   hold at FF by up to 5.1 ps, which the top would have to repair.
-- The top's setup margin on the record port (`rec_ready` into
-  `u_export.head_data`) rests on 87 ps of hold buffers that the repair on
+- The top's setup margin stays small: +8.4 ps in run t26, on the column
+  response chain (`u_column3.rsp_data` into `u_column2.rsp_data`). On
+  release 1.1's layouts the worst path, `rec_ready` into
+  `u_export.head_data`, carried 87 ps of hold buffers that the repair on
   global routes placed and that the final layout does not need (review item
-  D7). They were not removed.
+  D7). Neither was worked on.
 - The testbench runs about 2.5 times slower with the gated clocks (59 s in
   the sign-off, against a guide of 40 s), which lengthens the sign-off's
   gate-level, mutant and coverage steps and CI.
@@ -162,6 +168,7 @@ it. Views of a release come from its own commit (see above).
 | abstract | `fce_partition.lef` | `tatting_fce.lef` |
 | netlist, scan inserted | `fce_partition.v` | `tatting_fce.v` |
 | timing model, SS, TT and FF | `fce_partition_slow.lib`, `_typical.lib`, `_fast.lib` | `tatting_fce_slow.lib`, `_typical.lib`, `_fast.lib` |
+| power view, TT | `fce_partition_typical_power.lib`: the typical timing view with the sign-off's power at full load (leakage, energy on each `clk` edge) | |
 | parasitics, SS, TT and FF | `fce_partition_slow.spef`, `_typical.spef`, `_fast.spef` | `tatting_fce_slow.spef`, `_typical.spef`, `_fast.spef` |
 | constraints, one a mode | `fce_partition_func.sdc`, `_bist.sdc`, `_shift.sdc`, `_capture.sdc` | `tatting_fce_func.sdc`, `_bist.sdc`, `_shift.sdc`, `_capture.sdc` |
 | chain description | `scan_chains.txt`, 4 chains | `scan_chains.txt`, 36 chains |
@@ -200,9 +207,13 @@ Other targets:
 | `make ir-plan`, `make top-ir-plan` | static drop of each level's grid, the partition with a sign-off run's instance powers, the top on its floorplan with the partitions' power |
 | `make handoff` | every view of both levels, with the chain and TAP descriptions |
 | `make checks`, `make targets`, `make flat-timing` | the project's own checks |
-| `make power-baseline POWER_RUNS='p17 t21'` | the power baseline of the specification, from the sign-off folders under `build/signoff/` |
+| `make power-baseline POWER_RUNS='p22 t26'` | the power tables of the specification, from the sign-off folders under `build/signoff/` and the base |
 | `make picture`, `make picture-routed`, `make top-picture`, `make top-picture-routed` | the layout pictures in `doc/images/` |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each (the top after the partition, whose power it reads), the hand-off views and the project's checks; 84 minutes in run p17/t21 |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each (the top after the partition, whose power it reads), the hand-off views and the project's checks; 162 minutes in run p22/t26 |
+| `make power-window` | the power window of the sign-off configurations, from a probed copy of the testbench |
+| `make report-gate-enables` | the clock-gating checks of every gate by mode, setup at SS and hold at FF, with the worst enable paths |
+| `make plant-faults` | the clock-gate faults planted in scratch copies; passes when each check fails |
+| `make power-base-summary`, `make power-gate-plan` | the base's power over the window (`doc/power_base.json`) and the saving expected of each gate |
 
 ## Repository
 
