@@ -19,7 +19,9 @@ phase a partition draws 29.98 mW against 69.08 mW, and the die
 (goals at most half). The closing `make signoff` ran on commit 824db63 from
 a clean checkout and an empty build folder (runs p22 and t26,
 `runs/p22-t26-release-2.0.rst`) and gave SIGNOFF PASS
-at both levels, and every project check passed (`make signoff` exit 0, 162 minutes). {{RELEASE_SENTENCE}}
+at both levels, and every project check passed (`make signoff` exit 0, 162 minutes). The release run of the partition (`signoff run --release` on that build)
+gave SIGNOFF PASS; the release run of the top was still running when this
+README was written.
 
 **The releases are 1.0, 1.1 and 2.0**, at their own commits:
 
@@ -27,14 +29,15 @@ at both levels, and every project check passed (`make signoff` exit 0, 162 minut
 |---|---|---|---|---|
 | 1.0 | edc63ef | first release, `ID` 0x7FCE0001, IDCODE 0x1FCE0A01 | `git checkout edc63ef && make signoff` | p13 and t13 (`runs/p13-t13-closing.rst`) |
 | 1.1 | 48e80b3 | 1.0 with the statistics clear, `ID` 0x7FCE0002, IDCODE 0x2FCE0A01, made as an ECO on the routed 1.0 top | `git checkout 48e80b3 && make signoff`; the views by `make handoff` (1.1's in `build/eco/tatting_fce/handoff/`) | p14, t14 (1.0 rebuilt) and e07 (the ECO'd top of 1.1), `runs/p14-t14-e07-release-1.1.rst` |
-| 2.0 | (to be made) | 1.1's function with clock-gated SRAM ports and registers, `ID` 0x7FCE0003, IDCODE 0x3FCE0A01 | `git checkout (to be made) && make signoff`, then `make handoff` | p22 and t26 (`runs/p22-t26-release-2.0.rst`), with the release runs r2p and r2t |
+| 2.0 | 824db63 (tag `release-2.0`) | 1.1's function with clock-gated SRAM ports and registers, `ID` 0x7FCE0003, IDCODE 0x3FCE0A01 | `git checkout 824db63 && make signoff`, then `make handoff` on a later commit for the power view | p22 and t26, and the release runs (`runs/p22-t26-release-2.0.rst`) |
 
-Each release commit carries its own README, run records and sign-off
-configuration. The closing run of 2.0 ran on commit 824db63. Every later
-commit up to (to be made) changes documents, run records, the checks' and
-hand-off scripts and an extra testbench, none of which the layout reads, so
-`make signoff` on (to be made) builds the same layouts (the flow redoes a
-stage only when its inputs' content changes).
+Releases 1.0 and 1.1 carry their own README, run records and sign-off
+configuration. Release 2.0 is the commit of its closing run, 824db63, whose
+sources, flow and sign-off configuration it holds. Its documents, run
+records, the script of the hand-off power view, the clock-gating report and
+an extra testbench came in later commits on this branch, none of which the
+layout reads, so `make signoff` on any of them builds the same layouts (the
+flow redoes a stage only when its inputs' content changes).
 
 ## Targets and results
 
@@ -118,7 +121,10 @@ Closed:
 
 Open items and known limits:
 
-{{OPEN_RELEASE}}- One mutant of the partition survives every testbench: the scan bypass
+- The release run of the top (`signoff run --release` on the closing
+  build) had not finished when this README was written, so release 2.0's
+  top is signed off but its release bars are not yet shown.
+- One mutant of the partition survives every testbench: the scan bypass
   register's load enable inverted (`g_bank[2].u_ram.bypass_load`). It shows
   only in the read data of scan mode, which the testbench does not check
   against a model. A second survivor, an SRAM write gate's enable stuck at 1,
@@ -191,9 +197,11 @@ level, mutants of the partition, coverage of the top), the partition's flow
 through global placement with its floorplan and scan target check, the
 equivalence check of that netlist, the top's synthesis, and early sign-off of
 both levels, and ends with a count of passed and failed steps. On commit
-e4c8c9f, in a clean clone with an empty home folder and with the closing
-run's sign-off of the top running beside it, it gave 9 passed, 0 failed in
-617 s (the longest steps: function of the top 615 s, of the partition 526 s).
+308e459, in a clean clone with an empty home folder and with the release
+run of the top's sign-off running beside it, it gave 9 passed, 0 failed in
+1,035 s (the longest steps: function of the partition 1,028 s, of the top
+914 s). Each sign-off step takes six cores, because the gated clocks made
+the testbench about 2.5 times slower.
 
 Other targets:
 
