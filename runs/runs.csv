@@ -64,3 +64,4 @@ p22m-partition-mutants,mutants,,,,,,14484,"mutants alone with the SRAM model tha
 t26-top-closing,final,8.4,0.0,7.9,0,0,134632,"make signoff on 824db63: SIGNOFF PASS, 29 passed; DEF equal to t25's; 253.13 mW against 566.73 (goal 283.37); every project check passed (flat setup +40.9 ps, scan wiring 3.57%); 29,222 placed cells; make signoff exit 0 in 162 minutes"
 d2p-partition-drc-seeds,drc,,,,,0,14484,"sign-off DRC alone with --seed 2, 3 and 4 on p22's layout: PASS each; with p22's draw 94 of 162 windows (58.0%)"
 d2t-top-drc-seed2,drc,,,,,,134632,"sign-off DRC alone with --seed 2 on t26's layout: stopped after 67 of 278 windows"
+r20-release-runs,release,,,,,0,,"signoff run --release on the closing build of 824db63: SIGNOFF PASS fce_partition (29 passed) and tatting_fce (30 passed)"

@@ -19,9 +19,8 @@ phase a partition draws 29.98 mW against 69.08 mW, and the die
 (goals at most half). The closing `make signoff` ran on commit 824db63 from
 a clean checkout and an empty build folder (runs p22 and t26,
 `runs/p22-t26-release-2.0.rst`) and gave SIGNOFF PASS
-at both levels, and every project check passed (`make signoff` exit 0, 162 minutes). The release run of the partition (`signoff run --release` on that build)
-gave SIGNOFF PASS; the release run of the top was still running when this
-README was written.
+at both levels, and every project check passed (`make signoff` exit 0, 162 minutes). The release runs (`signoff run --release` on that build) gave SIGNOFF PASS
+at both levels (partition 29 passed, top 30 passed).
 
 **The releases are 1.0, 1.1 and 2.0**, at their own commits:
 
@@ -116,14 +115,12 @@ Closed:
   holds each level to its share (review item G3). Each of the three gate
   faults planted in scratch copies fails its check (`make plant-faults`,
   `doc/design_review.rst`, Release 2.0).
+- Release runs of 2.0 at both levels: SIGNOFF PASS (`runs/p22-t26-release-2.0.rst`).
 - Partition DRC: four draws (the sign-off's and seeds 2, 3 and 4) cover 94
   of 162 windows (58.0%), all passing (`scripts/drc_windows.py`).
 
 Open items and known limits:
 
-- The release run of the top (`signoff run --release` on the closing
-  build) had not finished when this README was written, so release 2.0's
-  top is signed off but its release bars are not yet shown.
 - One mutant of the partition survives every testbench: the scan bypass
   register's load enable inverted (`g_bank[2].u_ram.bypass_load`). It shows
   only in the read data of scan mode, which the testbench does not check
