@@ -20,32 +20,37 @@ module fce_record_queue (
   output [3:0]   rec_drop
 );
 
-  localparam PORTS = 4;
-  localparam ROWS = 8 / PORTS;
+  localparam PORTS = 8;
 
   wire [92:0]  entry [0:7];
   reg  [2:0]   first;
   reg  [3:0]   count;
-  reg  [2:0]   pending;
+  reg  [3:0]   pending;
   reg          head_valid;
   reg  [92:0]  head;
   reg  [3:0]   dropped;
   reg  [14:0]  record_time;
   reg  [15:0]  select [0:PORTS-1];
-  reg  [2:0]   column_entry [0:PORTS-1];
-  reg  [ROWS-1:0] row_write [0:PORTS-1];
+  reg  [2:0]   column_rank [0:PORTS-1];
+  reg  [PORTS-1:0] entry_write;
 
   reg  [15:0]  candidate_valid;
   reg  [77:0]  candidate [0:15];
-  reg  [2:0]   ahead [0:15];
-  reg  [2:0]   rank [0:15];
+  reg  [3:0]   ahead [0:15];
+  reg  [3:0]   rank [0:15];
   reg  [4:0]   made;
   reg  [77:0]  column [0:PORTS-1];
-  reg  [2:0]   column_rank [0:PORTS-1];
-  reg  [3:0]   room;
+  reg  [3:0]   room_held;
+  reg  [3:0]   room_freed;
+  reg  [3:0]   taken_held;
+  reg  [3:0]   taken_freed;
   reg  [3:0]   taken;
-  reg  [4:0]   lost;
+  reg  [4:0]   lost_held;
+  reg  [4:0]   lost_freed;
+  reg  [PORTS-1:0] write_held;
+  reg  [PORTS-1:0] write_freed;
   reg  [2:0]   tail;
+  wire         head_leaves;
 
   wire         load;
 
@@ -62,8 +67,8 @@ module fce_record_queue (
   end
 
   // ranks, in candidate order
-  // a prefix tree counts the valid candidates ahead of each one, held at the port count.
-  // The record of rank r goes to entry tail + r, so column c takes rank c - tail and no
+  // a prefix tree counts the valid candidates ahead of each one, held at eight.
+  // The record of rank r goes to entry tail + r, so entry e takes rank e - tail and no
   // rotation is needed.
   integer lane;
   integer source;
@@ -73,7 +78,7 @@ module fce_record_queue (
     made = 5'd0;
     for (source = 0; source < 16; source = source + 1) begin
       made = made + {4'd0, candidate_valid[source]};
-      ahead[source] = {2'd0, candidate_valid[source]};
+      ahead[source] = {3'd0, candidate_valid[source]};
     end
     for (span = 1; span < 16; span = span * 2) begin
       for (source = 15; source >= span; source = source - 1) begin
@@ -84,54 +89,50 @@ module fce_record_queue (
         end
       end
     end
-    rank[0] = 3'd0;
+    rank[0] = 4'd0;
     for (source = 1; source < 16; source = source + 1) begin
       rank[source] = ahead[source-1];
     end
     for (lane = 0; lane < PORTS; lane = lane + 1) begin
-      column_rank[lane] = (lane[2:0] - tail) & (PORTS - 1);
-      column_entry[lane] = tail + column_rank[lane];
+      column_rank[lane] = lane[2:0] - tail;
     end
   end
 
-  // records beyond the free entries or the write ports are dropped
-  // free entries are counted before this cycle's read, so rec_ready stays off the write
-  // path. At most twelve records are made in a cycle, so the lost count fits in four bits.
+  // records beyond the free entries are dropped
+  // An entry that the head's transfer to the top frees in this cycle counts as free.
+  // Both outcomes are formed ahead, and the late rec_ready only selects between them.
+  // At most twelve records are made in a cycle, so the lost count fits in four bits.
+  assign head_leaves = head_valid & rec_ready;
+
   always @(*) begin
-    room = 4'd8 - count - {3'd0, head_valid};
-    if (room > PORTS) begin
-      room = PORTS;
+    room_held = 4'd8 - count - {3'd0, head_valid};
+    room_freed = 4'd8 - count;
+    taken_held = (made > {1'b0, room_held}) ? room_held : made[3:0];
+    taken_freed = (made > {1'b0, room_freed}) ? room_freed : made[3:0];
+    lost_held = made - {1'b0, taken_held};
+    lost_freed = made - {1'b0, taken_freed};
+    for (lane = 0; lane < PORTS; lane = lane + 1) begin
+      write_held[lane] = {1'b0, column_rank[lane]} < taken_held;
+      write_freed[lane] = {1'b0, column_rank[lane]} < taken_freed;
     end
-    if (made > {1'b0, room}) begin
-      taken = room;
-    end else begin
-      taken = made[3:0];
-    end
-    lost = made - {1'b0, taken};
+    taken = head_leaves ? taken_freed : taken_held;
   end
 
-  // column selects and the row each column writes, for the next cycle
+  // column selects and the entries written, for the next cycle
   integer port;
-  integer row;
   always @(posedge clk) begin
     for (port = 0; port < PORTS; port = port + 1) begin
       for (source = 0; source < 16; source = source + 1) begin
-        select[port][source] <= candidate_valid[source] & (rank[source] == column_rank[port]);
+        select[port][source] <= candidate_valid[source] & (rank[source] == {1'b0, column_rank[port]});
       end
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      for (port = 0; port < PORTS; port = port + 1) begin
-        row_write[port] <= {ROWS{1'b0}};
-      end
+      entry_write <= {PORTS{1'b0}};
     end else begin
-      for (port = 0; port < PORTS; port = port + 1) begin
-        for (row = 0; row < ROWS; row = row + 1) begin
-          row_write[port][row] <= ({1'b0, column_rank[port]} < taken) & ({29'd0, column_entry[port]} / PORTS == row);
-        end
-      end
+      entry_write <= head_leaves ? write_freed : write_held;
     end
   end
 
@@ -152,7 +153,7 @@ module fce_record_queue (
     end
   end
 
-  // each entry has a clock gate enabled by its row write, since an entry is written in
+  // each entry has a clock gate enabled by its write, since an entry is written in
   // few cycles and holds in the rest
   genvar position;
   generate
@@ -162,13 +163,13 @@ module fce_record_queue (
 
       fce_clock_gate u_clock_gate (
         .clk(clk),
-        .enable(row_write[position % PORTS][position / PORTS]),
+        .enable(entry_write[position]),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        value <= {column[position % PORTS], record_time};
+        value <= {column[position], record_time};
       end
 
       assign entry[position] = value;
@@ -178,7 +179,7 @@ module fce_record_queue (
   // output register
   // entries whose data is still on its way are not loaded, and the late rec_ready only
   // enables the register's clock gate
-  assign load = (count != {1'b0, pending}) & (~head_valid | rec_ready);
+  assign load = (count != pending) & (~head_valid | rec_ready);
 
   // the register changes only on a load, so its clock gate is enabled by load alone
   wire head_clk;
@@ -198,15 +199,15 @@ module fce_record_queue (
     if (!rst_n) begin
       first <= 3'd0;
       count <= 4'd0;
-      pending <= 3'd0;
+      pending <= 4'd0;
       head_valid <= 1'b0;
       dropped <= 4'd0;
     end else begin
       first <= first + {2'd0, load};
       count <= count - {3'd0, load} + taken;
-      pending <= taken[2:0];
-      head_valid <= (count != {1'b0, pending}) | (head_valid & ~rec_ready);
-      dropped <= lost[3:0];
+      pending <= taken;
+      head_valid <= (count != pending) | (head_valid & ~rec_ready);
+      dropped <= head_leaves ? lost_freed[3:0] : lost_held[3:0];
     end
   end
 
