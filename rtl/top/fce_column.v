@@ -477,6 +477,10 @@ module fce_column (
   // The chain from the west carries the 2c partitions behind this column and
   // gets 2c grants for each north and south grant. With all queues busy, each
   // partition then gets one eighth of the export.
+  // A west grant on another turn means that the inputs ahead of it were empty.
+  // It counts as the first grant of the west turn, so an idle partition does
+  // not cut the share of the chain. Column 0 never grants west, so
+  // west_weight - 2 does not wrap.
   localparam [1:0] TURN_NORTH = 2'd0;
   localparam [1:0] TURN_SOUTH = 2'd1;
   localparam [1:0] TURN_WEST = 2'd2;
@@ -537,8 +541,11 @@ module fce_column (
     end else if (grant_south) begin
       turn <= west_weight == 3'd0 ? TURN_NORTH : TURN_WEST;
       west_left <= west_weight - 3'd1;
+    end else if (grant_west && turn != TURN_WEST) begin
+      turn <= TURN_WEST;
+      west_left <= west_weight - 3'd2;
     end else if (grant_west) begin
-      if (turn == TURN_WEST && west_left != 3'd0) begin
+      if (west_left != 3'd0) begin
         west_left <= west_left - 3'd1;
       end else begin
         turn <= TURN_NORTH;
