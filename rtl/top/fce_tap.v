@@ -88,14 +88,22 @@ module fce_tap (
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= IR_CAPTURE;
-      instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
       ir_shift <= IR_CAPTURE;
-      instruction <= IR_IDCODE;
     end else if (state == CAPTURE_IR) begin
       ir_shift <= IR_CAPTURE;
     end else if (state == SHIFT_IR) begin
       ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  // the instruction and the test registers update on the falling edge, so that they
+  // take effect in Update-IR or Update-DR even when tck then stops low
+  always @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
     end
@@ -135,7 +143,7 @@ module fce_tap (
   end
 
   // test registers
-  always @(posedge tck or negedge trst_n) begin
+  always @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_run <= 1'b0;
       test_mode <= 1'b0;
