@@ -278,7 +278,7 @@ PLANT_DIR := build/plants
 PLANT_SOURCES := Makefile mk tools rtl tb model tests scripts
 PLANT_NETLIST ?= $(PART_CHECK_NETLIST)
 PLANT_CHAINS ?= $(PART_HANDOFF)/scan_chains.txt
-PLANTS := stage-gate-beat-valid sram-gate-late register-gate-no-test-enable
+PLANTS := stage-gate-beat-valid sram-gate-late register-gate-no-test-enable axi-ready-behind-flag
 .PHONY: plant-faults $(addprefix plant-,$(PLANTS))
 
 plant-faults:
@@ -308,6 +308,9 @@ plant-stage-gate-beat-valid:
 
 plant-sram-gate-late:
 	$(call plant_bench,sram-gate-late,workload)
+
+plant-axi-ready-behind-flag:
+	$(call plant_bench,axi-ready-behind-flag,axi)
 
 # a register clock gate whose test enable is tied low, planted in a copy of the
 # routed netlist; the shift must run to its end and the chain check must fail

@@ -104,8 +104,17 @@ module fce_axi_slave (
   reg [9:0]  request_addr;
   reg [31:0] request_wdata;
 
-  wire read_taken = s_axi_arvalid && arready;
-  wire write_taken = s_axi_awvalid && awready && s_axi_wvalid && wready;
+  // ready outputs
+  // The readies are gated by the reset flag after their registers, because
+  // axi_clk has no edge between its stop for a clk-domain reset and the
+  // restart. A ready raised on the edge before the stop falls with the flag
+  // and is never taken.
+  wire arready_port = arready && !reset_flag;
+  wire awready_port = awready && !reset_flag;
+  wire wready_port = wready && !reset_flag;
+
+  wire read_taken = s_axi_arvalid && arready_port;
+  wire write_taken = s_axi_awvalid && awready_port && s_axi_wvalid && wready_port;
   wire response_match = rsp_valid && rsp_tag == tag;
 
   always @(posedge axi_clk) begin
@@ -136,13 +145,13 @@ module fce_axi_slave (
           end
         end
 
-        // a handshake on a ready raised before a clk-domain reset ends with SLVERR
+        // a ready that the reset flag gated off returns to idle untaken
         STATE_READ_ACCEPT: begin
           arready <= 1'b0;
           access_read <= 1'b1;
           if (!read_taken) begin
             state <= STATE_IDLE;
-          end else if (reset_flag || !read_mapped) begin
+          end else if (!read_mapped) begin
             rvalid <= 1'b1;
             rresp_error <= 1'b1;
             state <= STATE_RESPOND;
@@ -162,7 +171,7 @@ module fce_axi_slave (
           access_read <= 1'b0;
           if (!write_taken) begin
             state <= STATE_IDLE;
-          end else if (reset_flag || !write_mapped || !write_strobe_full) begin
+          end else if (!write_mapped || !write_strobe_full) begin
             bvalid <= 1'b1;
             bresp_error <= 1'b1;
             state <= STATE_RESPOND;
@@ -207,7 +216,7 @@ module fce_axi_slave (
   // read data and request fields
   always @(posedge axi_clk) begin
     if (state == STATE_READ_ACCEPT) begin
-      rdata <= (read_id && !reset_flag) ? ID_VALUE : 32'd0;
+      rdata <= read_id ? ID_VALUE : 32'd0;
       request_write <= 1'b0;
       request_addr <= read_word;
     end else if (state == STATE_WRITE_ACCEPT) begin
@@ -219,9 +228,9 @@ module fce_axi_slave (
     end
   end
 
-  assign s_axi_arready = arready;
-  assign s_axi_awready = awready;
-  assign s_axi_wready = wready;
+  assign s_axi_arready = arready_port;
+  assign s_axi_awready = awready_port;
+  assign s_axi_wready = wready_port;
   assign s_axi_bvalid = bvalid;
   assign s_axi_bresp = {bresp_error, 1'b0};
   assign s_axi_rvalid = rvalid;
