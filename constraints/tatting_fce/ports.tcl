@@ -47,6 +47,17 @@ set axi_outputs [get_ports s_axi_* -filter "direction == output"]
 set_output_delay {*}$axi_outside -max $axi_delay $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
+# reset flag into the ready outputs
+if {$timing_mode in {func bist}} {
+  set axi_readies [get_ports {s_axi_arready s_axi_awready s_axi_wready}]
+  set reset_flag [get_cells {u_clock_reset.flag$*}]
+  # the flag gates the readies and changes between axi_clk edges. It rises only
+  # while axi_clk is stopped and falls only while the ready registers are low,
+  # so the ports see it one axi_clk cycle later (bench check on every ready change)
+  set_multicycle_path -setup 2 -end -from $reset_flag -to $axi_readies
+  set_multicycle_path -hold 1 -end -from $reset_flag -to $axi_readies
+}
+
 # tap on tck
 set_input_delay {*}$tap_outside -max 8000 [get_ports {tms tdi}]
 set_input_delay {*}$tap_outside -min 0 [get_ports {tms tdi}]
