@@ -587,16 +587,38 @@ module tatting_fce (
     .rsp_west_tag(rsp_chain_tag[9:8])
   );
 
+  // descriptor ready gates
+  // A partition sees the reset three edges after rst_n, so its ready is
+  // masked from the first edge that samples rst_n low until the stretched
+  // reset ends. A beat that the partition takes on the edges in between
+  // never transfers at the port, and its own reset discards it.
+  wire [7:0] partition_desc_ready;
+  reg  [7:0] desc_ready_gate;
+
+  always @(posedge clk) begin
+    desc_ready_gate <= {8{rst_n & reset_n}};
+  end
+
+  assign desc0_ready = partition_desc_ready[0] & desc_ready_gate[0];
+  assign desc1_ready = partition_desc_ready[1] & desc_ready_gate[1];
+  assign desc2_ready = partition_desc_ready[2] & desc_ready_gate[2];
+  assign desc3_ready = partition_desc_ready[3] & desc_ready_gate[3];
+  assign desc4_ready = partition_desc_ready[4] & desc_ready_gate[4];
+  assign desc5_ready = partition_desc_ready[5] & desc_ready_gate[5];
+  assign desc6_ready = partition_desc_ready[6] & desc_ready_gate[6];
+  assign desc7_ready = partition_desc_ready[7] & desc_ready_gate[7];
+
   // partitions
   // Descriptors, decisions and partition scan chains connect straight to the
-  // top ports. The top's own chains are stitched by the flow.
+  // top ports, except desc_ready, which passes its gate. The top's own chains
+  // are stitched by the flow.
 
   fce_partition u_partition0 (
     .clk(clk),
     .rst_n(partition_rst_n[0]),
     .desc_valid(desc0_valid),
     .desc_data(desc0_data),
-    .desc_ready(desc0_ready),
+    .desc_ready(partition_desc_ready[0]),
     .keep_valid(keep0_valid),
     .keep_len(keep0_len),
     .rec_valid(partition_rec_valid[0]),
@@ -633,7 +655,7 @@ module tatting_fce (
     .rst_n(partition_rst_n[1]),
     .desc_valid(desc1_valid),
     .desc_data(desc1_data),
-    .desc_ready(desc1_ready),
+    .desc_ready(partition_desc_ready[1]),
     .keep_valid(keep1_valid),
     .keep_len(keep1_len),
     .rec_valid(partition_rec_valid[1]),
@@ -670,7 +692,7 @@ module tatting_fce (
     .rst_n(partition_rst_n[2]),
     .desc_valid(desc2_valid),
     .desc_data(desc2_data),
-    .desc_ready(desc2_ready),
+    .desc_ready(partition_desc_ready[2]),
     .keep_valid(keep2_valid),
     .keep_len(keep2_len),
     .rec_valid(partition_rec_valid[2]),
@@ -707,7 +729,7 @@ module tatting_fce (
     .rst_n(partition_rst_n[3]),
     .desc_valid(desc3_valid),
     .desc_data(desc3_data),
-    .desc_ready(desc3_ready),
+    .desc_ready(partition_desc_ready[3]),
     .keep_valid(keep3_valid),
     .keep_len(keep3_len),
     .rec_valid(partition_rec_valid[3]),
@@ -744,7 +766,7 @@ module tatting_fce (
     .rst_n(partition_rst_n[4]),
     .desc_valid(desc4_valid),
     .desc_data(desc4_data),
-    .desc_ready(desc4_ready),
+    .desc_ready(partition_desc_ready[4]),
     .keep_valid(keep4_valid),
     .keep_len(keep4_len),
     .rec_valid(partition_rec_valid[4]),
@@ -781,7 +803,7 @@ module tatting_fce (
     .rst_n(partition_rst_n[5]),
     .desc_valid(desc5_valid),
     .desc_data(desc5_data),
-    .desc_ready(desc5_ready),
+    .desc_ready(partition_desc_ready[5]),
     .keep_valid(keep5_valid),
     .keep_len(keep5_len),
     .rec_valid(partition_rec_valid[5]),
@@ -818,7 +840,7 @@ module tatting_fce (
     .rst_n(partition_rst_n[6]),
     .desc_valid(desc6_valid),
     .desc_data(desc6_data),
-    .desc_ready(desc6_ready),
+    .desc_ready(partition_desc_ready[6]),
     .keep_valid(keep6_valid),
     .keep_len(keep6_len),
     .rec_valid(partition_rec_valid[6]),
@@ -855,7 +877,7 @@ module tatting_fce (
     .rst_n(partition_rst_n[7]),
     .desc_valid(desc7_valid),
     .desc_data(desc7_data),
-    .desc_ready(desc7_ready),
+    .desc_ready(partition_desc_ready[7]),
     .keep_valid(keep7_valid),
     .keep_len(keep7_len),
     .rec_valid(partition_rec_valid[7]),
