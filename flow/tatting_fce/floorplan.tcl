@@ -125,6 +125,23 @@ foreach bterm [$block getBTerms] {
       set location [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     }
   }
+  # descP_ready passes the reset gate of the top, so its pin faces the
+  # partition pin one cell back
+  if {$location eq ""} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      foreach input [[$iterm getInst] getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        foreach far [[$input getNet] getITerms] {
+          if {[$far getInst] eq $partition} {
+            set pin_box [$far getBBox]
+            set location [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+          }
+        }
+      }
+    }
+  }
   if {$location eq ""} {
     incr unfaced
     continue
