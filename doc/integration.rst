@@ -502,9 +502,11 @@ therefore be asserted together with ``rst_n``. ``s_axi_aresetn`` must be
 asserted with them and stay asserted for at least 4 ``axi_clk`` cycles after
 ``rst_n`` ends (Tatting-FCE Specification, Resets).
 
-Scan mode leaves every flop and every flow table undefined. After SCAN_MODE
-is cleared, ``rst_n`` must be applied before descriptors are sent, and its
-sweep clears the tables (Tatting-FCE Specification, Test, Scan).
+Scan mode leaves every flop and every flow table undefined, the AXI slave's
+included. After SCAN_MODE is cleared, ``rst_n`` and ``s_axi_aresetn`` must be
+applied before descriptors or AXI accesses are sent, with ``s_axi_aresetn``
+held until at least 4 axi_clk cycles after ``rst_n`` ends, as at power-up. The
+sweep of ``rst_n`` clears the tables (Tatting-FCE Specification, Test, Scan).
 
 Ports during a reset
 --------------------
@@ -519,11 +521,12 @@ ports behave as follows (Tatting-FCE Interface, Resets at the ports).
      - During ``rst_n``
      - After ``rst_n`` ends
    * - ``descP_ready``
-     - 0
+     - 0 from the edge that samples ``rst_n`` low
      - rises after the 128-cycle sweep, so a beat offered in the first cycle
        waits
    * - ``keepP_valid``, ``rec_valid``
-     - 0
+     - 0, after results of earlier beats and records on up to three edges
+       (``keepP_valid``) or one edge (``rec_valid``)
      - normal
    * - ``axi_phase``
      - 1, ``axi_clk`` stopped
@@ -662,8 +665,10 @@ at 5.0 ns (200 MHz).
    test_mode each SRAM collar keeps its SRAM idle and drives the read data
    from a bypass register on a chain, so no unknown SRAM output is captured.
    BIST and its clock stay off.
-5. Leave scan mode by loading SCAN_MODE with 0, then apply ``rst_n`` before
-   any descriptor is sent.
+5. Leave scan mode by loading SCAN_MODE with 0, then apply ``rst_n`` and
+   ``s_axi_aresetn`` before any descriptor or AXI access is sent, with
+   ``s_axi_aresetn`` held until at least 4 ``axi_clk`` cycles after ``rst_n``
+   ends, as at power-up.
 
 ``make scan-shift`` runs steps 1 to 3 on the final netlists of both levels,
 shifts a pattern through every chain and checks what arrives at each

@@ -344,7 +344,10 @@ busy. While ``CONTROL`` bit 0 is clear no new record is offered at the top.
 
 ``rec_drop`` gives the number of records of the cycle that did not fit in the
 partition's queue. Every record made is, at any time, exported, dropped or
-still held in a queue or in the merge.
+still held in a queue or in the merge. Behind a stopped export the merge holds
+two records at each partition input, two at each column's output and two in
+the export block, so a partition of column c holds up to 20 - 2c records, its
+queue included, before it drops.
 
 Record formats
 --------------
@@ -423,8 +426,8 @@ Register map
 ------------
 
 Addresses are byte addresses in ``s_axi_awaddr`` and ``s_axi_araddr``, word
-aligned. Access types are RO (read only), RW (read and write), WO (write only)
-and RC (read only, cleared on read).
+aligned. Address bits 1:0 are ignored. Access types are RO (read only), RW
+(read and write), WO (write only) and RC (read only, cleared on read).
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +464,7 @@ and RC (read only, cleared on read).
      - ``TIME_LO``
      - RO
      - 0
-     - timestamp bits 31:0 (clk cycles since the end of ``rst_n``)
+     - timestamp bits 31:0 (clk cycles since the stretched reset ended)
    * - 0x014
      - ``TIME_HI``
      - RO
@@ -492,7 +495,9 @@ and RC (read only, cleared on read).
      - ``PART_STATUS`` p
      - RO
      - 0
-     - bit 0 ready (sweep done and no BIST), bit 1 BIST busy
+     - bit 0 ready (sweep done and no BIST), bit 1 BIST busy, from the start
+       of March C- after the drain until bist_run falls at the partition,
+       after done as well
    * - 0x100 + 0x80 p + 0x50
      - ``STAT_DESC`` p
      - RO
@@ -547,7 +552,10 @@ once, so a shorter period ends the epoch at the next multiple of the new
 period. A write of 1 to ``EPOCH_ADVANCE`` is held pending until at least 49,152
 (3 x 2^14) cycles have passed since the previous epoch change, then advances the epoch
 and restarts the period. A write while an advance is pending merges with it.
-``rst_n`` clears a pending advance.
+An advance that is pending on the cycle of a period end does not merge with
+that change, and it acts 49,152 cycles after it. ``rst_n`` clears a pending
+advance. The end of the stretched reset counts as an epoch change, for the
+period and for the 49,152-cycle rule.
 
 
 Partition configuration bus
@@ -589,9 +597,11 @@ Statistics and time
 ===================
 
 The ``stat_*`` outputs give per-cycle counts and the top adds them into the
-``STAT_*`` counters of the partition. ``ts_epoch`` and ``ts_time`` reach every
-partition a fixed number of cycles after the timestamp, so the time field of
-a record lags ``TIME_LO`` by that fixed amount.
+``STAT_*`` counters of the partition. ``ts_epoch`` and ``ts_time`` reach the
+partitions of column c (c = p mod 4) c + 1 cycles after the timestamp block,
+so the lag of a record's time field behind ``TIME_LO`` is fixed for each
+column and one cycle longer in each column to the east, and an epoch change
+reaches the columns one cycle apart.
 
 
 Test ports
@@ -615,8 +625,9 @@ once every accepted beat has its decision the engine starts March C- on every
 bank. ``bist_done`` rises 1,283 cycles after the engine starts (1,280
 operations and 3 cycles of compare pipeline), and ``bist_fail`` is final on
 the same edge. When ``bist_run`` falls, ``bist_done`` clears on the next edge
-and a run in progress is aborted. The banks then sweep their tables invalid
-and ``desc_ready`` rises. In test_mode every BIST output is 0.
+and a run in progress is aborted. The banks then sweep their tables invalid,
+starting within 3 cycles after ``bist_run`` falls at the partition, and
+``desc_ready`` rises. In test_mode every BIST output is 0.
 
 TAP
 ---
@@ -638,14 +649,14 @@ The TAP follows IEEE 1149.1. The instruction register has 4 bits and captures
      - 32 bits, 0x3FCE0A01
    * - BIST_CTRL
      - 0010
-     - 1 bit, bist_run (set on Update-DR)
+     - 1 bit, bist_run (set on the falling edge of tck in Update-DR)
    * - BIST_STATUS
      - 0011
      - 65 bits, bit 0 done of all partitions, bit 1 + 8p + b fail of bank b
        of partition p
    * - SCAN_MODE
      - 0100
-     - 1 bit, test_mode (set on Update-DR)
+     - 1 bit, test_mode (set on the falling edge of tck in Update-DR)
    * - BYPASS
      - 1111
      - 1 bit
@@ -655,13 +666,18 @@ The TAP follows IEEE 1149.1. The instruction register has 4 bits and captures
 
 BIST_CTRL and SCAN_MODE capture the value their register holds, so a read
 returns the current setting. Scan mode leaves the flops and the flow tables
-undefined, so ``rst_n`` must be applied after SCAN_MODE is cleared and before
-descriptors are sent. Data registers shift out least significant bit
-first. ``tdo`` is 0 outside Shift-IR and Shift-DR. After ``trst_n`` or
+undefined, the AXI slave's included. After SCAN_MODE is cleared, ``rst_n`` and
+``s_axi_aresetn`` must be applied before descriptors or AXI accesses are sent,
+with ``s_axi_aresetn`` held until at least 4 axi_clk cycles after ``rst_n``
+ends, as at power-up. Data registers shift out least significant bit first.
+``tdo`` is 0 outside Shift-IR and Shift-DR. After ``trst_n`` or
 Test-Logic-Reset the instruction is IDCODE and bist_run and test_mode are 0.
-bist_run and test_mode reach clk through two-flop synchronizers, and the done
-and fail bits reach tck through synchronizers, so BIST_STATUS must be read only
-after done has been stable for a few tck cycles.
+The instruction is updated on the falling edge of tck in Update-IR. bist_run
+and test_mode reach clk through two-flop synchronizers, and ``desc_ready`` of
+a partition in column c falls within 5 + c clk cycles of the tck edge that
+sets bist_run. The done and fail bits reach tck through synchronizers, so
+BIST_STATUS must be read only after done has been stable for a few tck
+cycles.
 
 
 Resets at the ports
@@ -677,8 +693,13 @@ No port accepts a transfer while the logic behind it is in reset.
      - During the reset
      - First cycles after it ends
    * - ``rst_n``
-     - Stretched to at least 16 cycles. ``desc_ready``, ``keep_valid``,
-       ``rec_valid`` and ``rec_drop`` are 0. Beats in flight are discarded
+     - Stretched to at least 16 cycles. The stretched reset ends on the 16th
+       clk edge that samples ``rst_n`` high, whatever the length of ``rst_n``.
+       ``desc_ready`` falls on the clk edge that samples ``rst_n`` low.
+       ``keep_valid`` and ``rec_drop`` can still show results for three clk
+       edges after the edge that samples ``rst_n`` low, and ``rec_valid`` for
+       one. These belong to beats and records of before the reset, and the
+       outputs are 0 after them. Beats in flight are discarded
        without decisions, and queued records are lost. ``axi_phase`` is 1 and
        axi_clk stops. An AXI access in progress that waits on the clk domain
        ends with SLVERR once axi_clk restarts.
@@ -690,8 +711,9 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``s_axi_aresetn``
      - The AXI slave is idle with every ready and valid output low. An access
        in progress is abandoned, and its response, if it comes, is dropped
-       because the request tag has advanced. Traffic and the clk domain
-       continue.
+       because the request tag has advanced. A write that has transferred is
+       performed, and only its response is dropped. Traffic and the clk
+       domain continue.
      - An access in the first cycle is taken normally. Register contents are
        unchanged by this reset.
    * - ``trst_n``

@@ -309,10 +309,14 @@ forced slot that left the groups in place while stages 1 to 3 moved on would
 lose or repeat a group (R16 in the Tatting-FCE Design Review).
 
 Stage 3 computes the largest bank load one cycle ahead, and stages 1 to 3 hold
-for the extra cycles. Because ``desc_ready`` is registered, a beat can still be
-accepted while stage 1 holds. It goes into a one-beat skid register in
-``fce_ingress``, and ``desc_ready`` stays low while that register is full. No
-beat is lost or duplicated, and beats leave stage 4 in acceptance order.
+for the extra cycles. Stages 1 to 3 stand still, empty stages included, on the
+k - 1 edges that start with the edge on which a beat of largest bank load k
+enters stage 4, and on one more edge for each forced slot. Because
+``desc_ready`` is registered, a beat can still be accepted on such an edge. It
+goes into a one-beat skid register in ``fce_ingress`` only if stage 1 holds a
+beat, and otherwise enters stage 1. ``desc_ready`` stays low while the skid
+register is full. No beat is lost or duplicated, and beats leave stage 4 in
+acceptance order.
 
 Each issued group carries a flag that marks the last issue cycle of its beat,
 and the egress completes the beat when the results of that cycle arrive. Banks
@@ -634,10 +638,12 @@ inputs: its partitions c and c + 4, and the stream from column c - 1 (column 0
 has none). About one record bus therefore runs along the spine at any point.
 Plain round-robin at each column would give partitions 3 and 7 a third of the
 export each and partitions 0 and 4 one fifty-fourth (R11), so the arbiter
-weights the chain input by the 2c partitions behind it and each local
-partition by one. When every queue is full each partition gets one eighth of
-the export. Inputs with nothing to send are skipped. Records of one partition
-leave in the order they were made.
+weights the chain input by the 2c partitions behind it and each local partition
+by one. When every queue is full each partition gets one eighth of the export.
+Inputs with nothing to send are skipped, and a chain grant on the turn of a
+skipped input starts the chain's turn. With one row idle, the four busy
+partitions from west to east get 16/35, 8/35, 6/35 and 1/7 of the export.
+Records of one partition leave in the order they were made.
 
 The export port has backpressure (``rec_ready``), which reaches the partition
 queues through the chain. Drops happen only in the partition queues. When
@@ -669,9 +675,9 @@ Statistics clear.
 Timestamp and epoch
 -------------------
 
-The timestamp counts clk cycles from the end of ``rst_n`` in 48 bits. Its low
-15 bits (``ts_time``) and the epoch (``ts_epoch``) reach the partitions through
-the column repeaters, a fixed number of cycles late.
+The timestamp counts clk cycles since the stretched reset ended, in 48 bits.
+Its low 15 bits (``ts_time``) and the epoch (``ts_epoch``) reach the partitions
+through the column repeaters, a fixed number of cycles late.
 
 The epoch advances by one every 2^EPOCH_SHIFT cycles. ``EPOCH_SHIFT`` is
 never below 17, so the period is at least 2^17 cycles. Software can also
@@ -753,18 +759,26 @@ Resets
      - active low, asynchronous
 
 ``fce_clock_reset`` registers ``rst_n`` and stretches it to at least 16 clk
-cycles, so that a one-cycle pulse gives the full reset. A shorter reset could
+cycles, so that a one-cycle pulse gives the full reset. The stretched reset
+ends on the 16th clk edge that samples ``rst_n`` high, whatever the length of
+``rst_n``. A shorter reset could
 reach only part of the clk domain, and an AXI access waiting on it could wait
 for ever (R15 in the Tatting-FCE Design Review). The stretched reset is
 pipelined to each partition through three register stages, one in
-``fce_clock_reset`` and two in the column.
+``fce_clock_reset`` and two in the column. Each partition's ``desc_ready``
+passes a top register that samples ``rst_n`` and the stretched reset
+directly, so the port falls on the edge that samples ``rst_n`` low, before
+the partition's own reset arrives.
 
 The AXI slave receives a reset flag from the last stage of the longest reset
 pipeline. It stays set until at least 4 axi_clk cycles after axi_clk restarts.
 While it is set, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
 stay low, and an access that was waiting on clk-domain logic is ended with
-SLVERR. Every request from the AXI slave into the clk domain carries a 2-bit
+SLVERR. The flag gates the three ready outputs directly, because axi_clk has
+no edge between its stop and its restart, so a ready raised just before
+``rst_n`` is not taken. Every request from the AXI slave into the clk domain carries a 2-bit
 tag that ``s_axi_aresetn`` advances, and a response with an old tag is
+dropped. A write that has transferred is performed, and only its response is
 dropped.
 
 The test_mode synchronizer into the clk domain is not reset by ``rst_n``, so a
@@ -1024,11 +1038,17 @@ from a bypass register. The register is on a chain and captures the write data
 when the bank writes, so the write cone is observed and no unknown SRAM output
 enters capture.
 
-Scan mode leaves every flop and every flow table undefined, because the
-collars keep the SRAMs idle, so a table sweep in test_mode clears nothing,
-and a BIST run that scan mode froze can take one more step when test_mode
-falls. After SCAN_MODE is cleared, ``rst_n`` must be applied before
-descriptors are sent. The reset's sweep then clears every table.
+Scan mode leaves every flop and every flow table undefined, because the collars
+keep the SRAMs idle, so a table sweep in test_mode clears nothing, and a BIST
+run that scan mode froze can take one more step when test_mode falls. Scan also
+loads the AXI slave, which only ``s_axi_aresetn`` resets. A slave left with a
+ready at 1 would lose the next read's handshake, and one left waiting or
+responding would give a response nobody asked for. The slave cannot clear these
+on the clk-domain reset without breaking responses that wait across a normal
+``rst_n``, so both domains are reset. After SCAN_MODE is cleared, ``rst_n`` and
+``s_axi_aresetn`` must be applied before descriptors or AXI accesses are sent,
+with ``s_axi_aresetn`` held until at least 4 axi_clk cycles after ``rst_n``
+ends, as at power-up. The reset's sweep then clears every table.
 
 Memory BIST
 -----------
