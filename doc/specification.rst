@@ -1723,6 +1723,15 @@ Revision history
        partition
      - RTL to GDS at both levels, signed off in runs p22 and t26 (``make
        signoff`` on 824db63), after trials p18 to p21 and t22 to t25
+   * - after 2.0
+     - (see the README)
+     - five mends: the record queue takes every record of a cycle that fits,
+       the AXI readies stay low while the reset flag is set, ``desc_ready``
+       falls on the edge that samples ``rst_n`` low, the merge keeps the
+       chain's weight beside an idle partition, the TAP updates on the
+       falling tck edge; ``ID`` and IDCODE as in 2.0
+     - RTL to GDS at both levels, trials p23 and t27, signed off in runs p24
+       and t28
 
 The ECO of release 1.1 added 2,049 cells and moved none. An AND2 went ahead
 of each of the 1,792 counter bits' D pins (ahead of the scan mux inside

@@ -65,3 +65,7 @@ t26-top-closing,final,8.4,0.0,7.9,0,0,134632,"make signoff on 824db63: SIGNOFF P
 d2p-partition-drc-seeds,drc,,,,,0,14484,"sign-off DRC alone with --seed 2, 3 and 4 on p22's layout: PASS each; with p22's draw 94 of 162 windows (58.0%)"
 d2t-top-drc-seed2,drc,,,,,,134632,"sign-off DRC alone with --seed 2 on t26's layout: stopped after 67 of 278 windows"
 r20-release-runs,release,,,,,0,,"signoff run --release on the closing build of 824db63: SIGNOFF PASS fce_partition (29 passed) and tatting_fce (30 passed)"
+p23-partition-rtl-mends,final,13.1,0.0,10.0,0,,14484,"record queue with eight write ports; flow from synthesis to GDS in 3 minutes; sign-off slack and electrical PASS; rtl, structure and crossings PASS"
+t27-top-rtl-mends,final,30.6,0.0,6.8,0,,134632,"AXI readies gated by the reset flag, desc_ready gates, merge turn, TAP falling-edge update; 4,367 hold buffers; sign-off slack and electrical PASS; rtl, structure and crossings PASS"
+p24-partition-closing,final,13.1,0.0,10.0,0,0,14484,"make signoff on 2a97a53: SIGNOFF PASS; 30.83 mW (goal 34.54); 45,259 placed cells; mutants 28 of 30 (29 of 30 rerun on 28babf6); targets utilization 57.7% and drop at 1.25 x peak 0.861% not met"
+t28-top-closing,final,30.6,0.0,6.8,0,0,134632,"make signoff on 2a97a53: SIGNOFF PASS, 29 passed; 259.99 mW (goal 283.37); 31,734 placed cells; make signoff exit 2 in 175 minutes (two partition targets); CI 9 passed, 0 failed in 1,191 s"
