@@ -30,9 +30,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# scan_en and test_mode are held by case analysis, which keeps repair off
+# their trees, so it is lifted for the slew repair (run p25a: 46 scan enable
+# pins of the widened outline at 0.375 ns, against 0.32).
 remove_fillers
 global_route -start_incremental
+set held_ports {scan_en test_mode}
+unset_case_analysis [get_ports $held_ports]
 repair_design
+set_case_analysis 0 [get_ports $held_ports]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]

@@ -59,9 +59,9 @@ set die_width [expr {ceil(($core_needed / $core_height + 2 * $die_margin_x) / $w
 puts [format "outline from the cells: cells %.1f um2, srams %.1f um2, die %.3f x %.3f um" \
   $cell_area $sram_area $die_width $die_height]
 
-# Release 2.0 removed the hold muxes behind its clock gates, which would
-# shrink the derived outline, so the die stays at the frozen outline that
-# the top's rows and landing lattice are built around.
+# The outline is set from the routed cells of run p24 (6,916.5 um2 at 54%),
+# because the growth of run p08 undercounts the eight-port record queue, and
+# the top's rows and landing lattice are built around it.
 lassign $die_outline die_width die_height
 set core_width [expr {$die_width - 2 * $die_margin_x}]
 set core_height [expr {$die_height - 2 * $die_margin_y}]

@@ -5,7 +5,7 @@
 set utilization 0.54
 set routed_growth 1.083
 set aspect_ratio 2.0
-set die_outline {171.936 84.24}
+set die_outline {181.872 84.24}
 set die_margin_x 0.432
 set die_margin_y 0.54
 set sram_master fakeregfile_128x64
@@ -39,7 +39,9 @@ set pin_spacing 0.384
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+# At 5.4 um the M1 and M2 rails between straps carried most of the drop,
+# 0.49% at a clock buffer (run p25a); at 2.7 um it fell to 0.21% (run p25b).
+set m5_pitch 2.7
 set m5_offset 0.3
 set m6_width 0.288
 set m6_vdd_centre 1.08
