@@ -9,6 +9,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # slews on the routed wires
 # The repairs before routing price wires at the platform's mean layer
@@ -43,7 +47,6 @@ remove_fillers
 global_route -start_incremental
 
 set touched_nets {}
-set added {}
 foreach pin_name $over {
   set pin [get_pins $pin_name]
   if {[get_property $pin direction] ne "input"} {
@@ -62,15 +65,35 @@ foreach pin_name $over {
   set x [expr {($driver_x + $load_x) / 2.0 / $microns}]
   set y [expr {($driver_y + $load_y) / 2.0 / $microns}]
   lappend touched_nets $net
-  set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $pin -location [list $x $y] \
-    -buffer_name slew_eco -net_name slew_eco]
-  lappend added $buffer
+  insert_buffer -buffer_cell $slew_buffer -load_pins $pin -location [list $x $y] \
+    -buffer_name slew_eco -net_name slew_eco
   puts [format "eco: %s from %s, buffer at (%.1f, %.1f)" $pin_name [[$driver getInst] getName] $x $y]
 }
 
-# only the new buffers move while they are legalized
+# setup and hold on the routed wires
+# The hold buffers placed on global routes can cost a few setup paths their
+# margin once routed (run t29a: rec_ready to u_export.head_data[72], -13 ps at
+# SS), so both are repaired here with the test mode held again.
+read_constraints
+free_scan_enable
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+report_wns
+report_tns
+report_worst_slack -min
+
+# cells that the ECO added or resized
+set new_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend new_names $name
+  }
+}
+puts "eco: [llength $new_names] cells added or resized"
+
+# only those move while they are legalized
 set locked {}
-set new_names [lmap buffer $added {get_full_name $buffer}]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_names [$inst getName]] < 0} {
     $inst setPlacementStatus LOCKED
@@ -103,8 +126,12 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# the same check on the new wires, for the log
+# the same checks on the new wires, for the log
 read_extracted 7_eco_after
+report_wns
+report_tns
+report_worst_slack -min
+free_test_mode
 report_check_types -max_slew -violators -digits 1 > $build_dir/reports/eco_slew_after.rpt
 puts "eco: [sta::max_slew_violation_count] pins over the slew limit after the ECO"
 

@@ -149,6 +149,8 @@ set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
 # routed ECO
 set slew_buffer BUFx4_ASAP7_75t_R
+set eco_setup_margin 5
+set eco_hold_margin 0
 
 # final stage
 set physical_cells {TAPCELL_ASAP7_75t_R FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
