@@ -102,7 +102,8 @@ TOP_CTS_INPUTS := $(TOP_DIR)/4_place.odb $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) $(
   $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_arrival.tcl $(TOP_SCRIPTS)/report_clock.tcl $(TOP_COMMON)
 TOP_ROUTE_INPUTS := $(TOP_DIR)/5_cts.odb $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) $(TOP_CONSTRAINTS) \
   $(TOP_SCRIPTS)/route.tcl $(TOP_COMMON)
-TOP_ECO_INPUTS := $(TOP_DIR)/6_route.odb $(TOP_PART_LIB) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/eco.tcl $(TOP_COMMON)
+TOP_ECO_INPUTS := $(TOP_DIR)/6_route.odb $(TOP_PART_LIB) $(TOP_PART_FAST_LIB) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/eco.tcl \
+  $(TOP_COMMON)
 TOP_FINAL_INPUTS := $(TOP_DIR)/7_eco.odb $(TOP_CONSTRAINTS) $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON)
 
 $(eval $(call top_content_sum,5_cts,$(TOP_CTS_INPUTS)))
@@ -116,9 +117,10 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.sum $(KIT_LIBS_FAST)
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.sum $(KIT_LIBS_FAST)
 	$(TOP_ENV) $(TOP_FAST_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_route.log $(TOP_SCRIPTS)/route.tcl
 
-# slews on the extracted wires of the routed top, repaired by a routed ECO
-$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_eco.sum
-	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/7_eco.log $(TOP_SCRIPTS)/eco.tcl
+# slews, setup and hold on the extracted wires of the routed top, repaired by
+# a routed ECO
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_eco.sum $(KIT_LIBS_FAST)
+	$(TOP_ENV) $(TOP_FAST_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/7_eco.log $(TOP_SCRIPTS)/eco.tcl
 
 .PHONY: top-cts top-route top-eco
 top-cts: $(TOP_DIR)/5_cts.odb

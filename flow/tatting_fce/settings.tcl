@@ -149,8 +149,10 @@ set filler_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 
 # routed ECO
 set slew_buffer BUFx4_ASAP7_75t_R
+# The ECO sees the fast corner too, since the top's hold misses are there
+# (trial t29b: +0.9 ps at FF on a scan input, with the slow corner alone).
 set eco_setup_margin 5
-set eco_hold_margin 0
+set eco_hold_margin 5
 
 # final stage
 set physical_cells {TAPCELL_ASAP7_75t_R FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
