@@ -141,7 +141,9 @@ for {set period 0} {$period < $periods} {incr period} {
 # where release 1.1 placed them, which the top's spine, columns and ports are
 # built around: a pin placement made from release 2.0's cells put the
 # descriptors at the other end of the north edge and raised the top's global
-# routing from 352,000 to 391,000 um, which overflowed (run t23).
+# routing from 352,000 to 391,000 um, which overflowed (run t23). On the
+# wider outline only the test pins and clk move east, to the corner and the
+# middle again.
 source flow/$design/pin_placement.tcl
 
 report_design_area
