@@ -99,11 +99,11 @@ Outline
      - Outline
      - Source
    * - top
-     - 720.576 x 186.84 um (134,632 um2)
+     - 760.32 x 186.84 um (142,058 um2)
      - Tatting-FCE Specification, Floorplan, Strips, channels, spine and
        end blocks
    * - partition
-     - 171.936 x 84.24 um, north row placed R0, south row placed MX, 176.256
+     - 181.872 x 84.24 um, north row placed R0, south row placed MX, 186.192
        um apart in each row
      - Tatting-FCE Specification, Floorplan, Partition
 
@@ -194,7 +194,7 @@ The top's grid is the following (Tatting-FCE Specification, Power, Grid).
    * - M9, M8
      - 2.0 um every 6.25 um a rail, the rails alternating every 3.125 um
    * - M7
-     - 0.544 um every 2.754 um a rail, over the whole die, landing on the
+     - 0.544 um every 2.586 um a rail, over the whole die, landing on the
        partitions' M6 supply pins
 
 Below M7 each partition carries its own grid on M1, M2, M5 and M6, and takes

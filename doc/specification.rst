@@ -1109,31 +1109,41 @@ die to the east and west and 0.54 um to the north and south.
 
    * - Item
      - First full-size partition (run p01)
-     - Outline at 54% of the routed cells
+     - Releases 1.0 to 2.0
+     - Eight-port record queue
    * - cells after the scan swap
      - 5,955 um2 (34,581 synthesized cells, 9,427 registers)
      - 5,964.6 um2
+     - 6,177.3 um2
    * - cells after routing
      - 6,459.6 um2 in run p08 (58.3% of that core)
      - 5,964.6 x 1.083 = 6,459.7 um2
+     - 6,916.5 um2 in run p24 (57.7% of the core of releases 1.0 to 2.0)
    * - SRAMs
      - 8 x 8.36 x 33.6 um = 2,247 um2
+     - 2,247.2 um2
      - 2,247.2 um2
    * - core needed
      - 5,955 / 0.54 + 2,247 = 13,276 um2
      - 6,459.7 / 0.54 + 2,247.2 = 14,210 um2
+     - 6,916.5 / 0.54 + 2,247.2 = 15,055 um2
    * - die height
+     - 13 band periods, 84.24 um
      - 13 band periods, 84.24 um
      - 13 band periods, 84.24 um
    * - die width
      - 160.704 um
      - 171.936 um (14,484 um2 of die)
+     - 181.872 um (15,321 um2 of die, 15,053 um2 of core)
 
 The first outline came from the cell area after the scan swap, and
-placement and repair then added 4.3 points. Release 2.0 keeps this outline
-and the pins of release 1.1, although its clock gates took the hold muxes
-out and its cells alone would give a die 3.5 um narrower: the floorplan
-takes the outline as set and places every pin where run p17 placed it. A
+placement and repair then added 4.3 points. The record queue's eight write
+ports grew the routed cells by 7% over release 2.0's, more than the growth
+factor of run p08 allows for, so the outline is derived from the routed
+cells of run p24 and the floorplan takes it as set. The pins stay where run
+p17 placed them, counted from the partition's west edge, but the test pins
+move 9.936 um east to stay at the east corner and clk 4.992 um to stay near
+the middle of the spine edge. A
 height of
 whole band periods, with the band in the middle third of each period, puts the
 bands of the MX copy on the same lattice as those of the R0 copy.
@@ -1216,10 +1226,10 @@ The channels carry only 16 scan wires each and are kept to 16 rows. The end
 blocks are 9.936 um wide, so that no gap between a partition and the die edge
 is wider than 10 um.
 
-The die is then 720.576 x 186.84 um (134,632 um2): two end blocks of 9.936
-um, four partitions of 171.936 um and three channels of 4.32 um across, and
+The die is then 760.32 x 186.84 um (142,058 um2): two end blocks of 9.936
+um, four partitions of 181.872 um and three channels of 4.32 um across, and
 two strips of 4.32 um, two rows of 84.24 um and the 9.72 um spine from south
-to north. The partitions stand 176.256 um apart in each row.
+to north. The partitions stand 186.192 um apart in each row.
 
 Scan ports
 ----------
@@ -1307,7 +1317,7 @@ Grid
      - rails on every row
    * - partition
      - M5
-     - 0.12 um every 5.4 um a rail, and 0.12 um every 1.536 um over the SRAMs'
+     - 0.12 um every 2.7 um a rail, and 0.12 um every 1.536 um over the SRAMs'
        M4 supply stripes
    * - partition
      - M6
@@ -1315,7 +1325,7 @@ Grid
        reserved band
    * - top
      - M7
-     - 0.544 um every 2.754 um a rail, over the whole die, on the partitions'
+     - 0.544 um every 2.586 um a rail, over the whole die, on the partitions'
        landing lattice
    * - top
      - M8, M9
@@ -1327,17 +1337,25 @@ Grid
 
 The partition's supply pins are the landing sites of the top's M7. The top's
 M7 straps cross each partition at a fixed lattice counted from its west edge
-(VDD at 1.35 um plus multiples of 2.754 um, VSS 1.377 um further east), and
+(VDD at 1.35 um plus multiples of 2.586 um, VSS 1.293 um further east), and
 each crossing of an M6 strap by an M7 strap of its own rail is a pin of 0.544
 x 0.288 um, joined by six V6 cuts. Mirroring about the x axis leaves the
-lattice in place, so it serves both rows, and the partitions stand 176.256
-um, or 64 lattice pitches, apart in each row, so one lattice of M7 straps
-lands on all eight. A partition has 793 sites a rail (run p10). At twice this
+lattice in place, so it serves both rows, and the partitions stand 186.192
+um, or 72 lattice pitches, apart in each row, so one lattice of M7 straps
+lands on all eight. The pitch must divide that distance on the 0.432 um
+step, which is why it is not a round figure. A partition has 891 VDD and
+897 VSS sites (run p25b). At about twice this
 pitch the east SRAM was fed over 5.4 um of M6 beyond the last site, and the
 partition's drop was 0.79% (run p09). Its own
 analysis is fed at these sites only, and the top's analysis draws the
 partition's current from them, so both see the current enter where it does
 in metal.
+
+Within the partition most of the drop lies in the M1 and M2 rails between
+M5 straps, since the landing sites feed M6 nearly everywhere. With the straps
+5.4 um apart the widened partition read 0.49% VDD and 0.52% VSS at clock
+buffers (trial p25a), about its whole share at 1.25 times peak, and with
+them 2.7 um apart 0.21% and 0.18% (trial p25b).
 
 A bump lands on a square of 23.9 um, about half the pitch, so that landings of
 neighbouring bumps keep 26 um apart and each stays clear of the die edge at
@@ -1365,16 +1383,16 @@ carries 781 mA.
      - Current
      - Drop
    * - partition M6 between landing sites, 0.288 um strap (1.32 ohm/um),
-       44 uA/um drawn along it, sites 2.754 um apart
-     - 0.12 mA a site
-     - 0.06 mV (0.01%)
+       44 uA/um drawn along it, sites 2.586 um apart
+     - 0.11 mA a site
+     - 0.05 mV (0.01%)
    * - six V6 cuts at a site
-     - 0.12 mA
-     - 0.16 mV (0.02%)
+     - 0.11 mA
+     - 0.15 mV (0.02%)
    * - M7 from the M8 straps of its rail, 3.125 um apart, 0.544 um strap
        (0.737 ohm/um)
-     - 0.12 mA
-     - 0.14 to 0.28 mV (0.02 to 0.04%)
+     - 0.11 mA
+     - 0.13 to 0.26 mV (0.02 to 0.04%)
    * - M8 and M9 mesh, each 1.25 ohm a square in its own direction, from a
        landing of 13.5 um equivalent radius to the edge of the 5,000 um2 that
        each bump of a rail serves (39.9 um equivalent radius)
@@ -1731,7 +1749,9 @@ Revision history
        chain's weight beside an idle partition, the TAP updates on the
        falling tck edge; ``ID`` and IDCODE as in 2.0
      - RTL to GDS at both levels, trials p23 and t27, signed off in runs p24
-       and t28
+       and t28; then the partition widened to 181.872 um for the queue's
+       cells, with M5 straps every 2.7 um, trials p25 and t29, signed off in
+       runs p26 and t30
 
 The ECO of release 1.1 added 2,049 cells and moved none. An AND2 went ahead
 of each of the 1,792 counter bits' D pins (ahead of the scan mux inside

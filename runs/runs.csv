@@ -69,3 +69,9 @@ p23-partition-rtl-mends,final,13.1,0.0,10.0,0,,14484,"record queue with eight wr
 t27-top-rtl-mends,final,30.6,0.0,6.8,0,,134632,"AXI readies gated by the reset flag, desc_ready gates, merge turn, TAP falling-edge update; 4,367 hold buffers; sign-off slack and electrical PASS; rtl, structure and crossings PASS"
 p24-partition-closing,final,13.1,0.0,10.0,0,0,14484,"make signoff on 2a97a53: SIGNOFF PASS; 30.83 mW (goal 34.54); 45,259 placed cells; mutants 28 of 30 (29 of 30 rerun on 28babf6); targets utilization 57.7% and drop at 1.25 x peak 0.861% not met"
 t28-top-closing,final,30.6,0.0,6.8,0,0,134632,"make signoff on 2a97a53: SIGNOFF PASS, 29 passed; 259.99 mW (goal 283.37); 31,734 placed cells; make signoff exit 2 in 175 minutes (two partition targets); CI 9 passed, 0 failed in 1,191 s"
+p25a-partition-wider-outline,final,10.7,0.0,7.0,0,,15321,"die 181.872 x 84.24 um; utilization 53.8%; drop 0.491% VDD and 0.515% VSS at clock buffers with M5 straps every 5.4 um; 46 scan enable pins at 0.375 ns (limit 0.32); slack PASS"
+p25b-partition-m5-straps,final,14.7,0.0,5.5,0,,15321,"M5 straps every 2.7 um and the scan enable slew repaired in the ECO; utilization 53.5%; drop 0.213% VDD and 0.179% VSS; 30.24 mW; slack, electrical, power and ir PASS"
+t29a-top-wider-die,final,-13.2,-42.9,4.2,0,,142058,"die 760.32 x 186.84 um, M7 landing lattice 2.586 um; rec_ready to u_export.head_data[72] 13 ps short at SS behind global-route hold buffers, 15 endpoints; electrical PASS"
+t29b-top-routed-setup-eco,final,18.6,0.0,0.9,0,,142058,"routed ECO repairs setup and hold at the slow corner only; 21 cells resized; slack and electrical PASS with hold +0.9 ps at FF; flat timing and floorplan targets PASS"
+t29c-top-fast-corner-eco,final,25.6,0.0,9.7,0,,142058,"routed ECO at both corners with 5 ps of hold; 207 hold buffers and 496 cells resized; slack and electrical PASS"
+t29d-top-moved-test-pins,final,12.3,0.0,7.4,0,,142058,"partition test pins at the east corner and clk near the middle again (837ba79); 37 hold misses at FF in the routed ECO, 1,386 hold buffers; slack and electrical PASS"

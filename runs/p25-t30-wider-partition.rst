@@ -1,0 +1,100 @@
+p25 to t30: a wider partition for the eight-port record queue
+=============================================================
+
+The record queue's eight write ports added about 3,300 placed cells to the
+partition, which release 1.1's outline no longer held at the specification's
+utilization. The closing run of the mends (p24 and t28) measured 57.7% of
+the core outside the SRAMs, against 54% within one point, and the drop at
+1.25 times peak reached 0.861% VDD and 0.786% VSS in the partition, against
+its share of 0.75%. The sign-off's own drop had risen from 0.373% to 0.593%
+VDD. The function and the queue's RTL are unchanged.
+
+Outline and grid
+----------------
+
+The partition's outline is derived again from the routed cells of run p24:
+6,916.5 / 0.54 + 2,247.2 = 15,055 um2 of core, at the same height of 13
+band periods, gives a die of 181.872 x 84.24 um (15,321 um2) on the 0.432 um
+step. The pins keep their places from the west edge. The top's rows then
+hold the partitions 186.192 um apart, which the old landing lattice of 2.754
+um does not divide, so the top's M7 straps and the partition's supply pins
+move to a lattice of 2.586 um, 72 pitches between partitions. The top is
+760.32 x 186.84 um (142,058 um2).
+
+Trial p25a, with the wider outline alone, read 53.8% and still dropped
+0.491% VDD and 0.515% VSS at clock buffers, which scales at 1.25 times peak
+to about the whole share. The landing sites feed M6 nearly everywhere, so
+most of that drop lies in the M1 and M2 rails between the M5 straps, 5.4 um
+apart. With the straps 2.7 um apart (trial p25b) the drop fell to 0.213% VDD
+and 0.179% VSS::
+
+    drop/VDD | 0.21329 % (at most 0.6), 1.49 mV at rebuffer3457 (137.619, 82.35)
+    drop/VSS | 0.17857 % (at most 0.6), 1.25 mV at rebuffer3757 (142.614, 78.3)
+
+Trial p25a also left 46 scan enable pins at 0.375 ns against 0.32 ns. The
+routed ECO repaired slews with scan_en and test_mode held by case analysis,
+which keeps repair off their trees, so it now lifts that for the slew repair,
+as placement does.
+
+Top ECO
+-------
+
+On the wider die the hold buffers placed on global routes left a few setup
+paths short once routed: trial t29a missed by 13 ps at SS from rec_ready to
+``u_export.head_data[72]``, 15 endpoints in all. The top's ECO stage, which
+had repaired only slews, now repairs setup and hold on the extracted wires
+and reroutes what it changed. With the slow corner alone (t29b) it met setup
+and left hold at +0.9 ps at FF on a scan input, so it now loads the fast
+corner as the tree and route stages do and keeps 5 ps of hold (t29c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup / hold
+     - Other
+   * - p25a
+     - outline 181.872 x 84.24 um
+     - +10.7 / +7.0 ps
+     - 53.8%, drop 0.491 / 0.515%, 46 scan enable pins over the slew limit
+   * - p25b
+     - M5 straps every 2.7 um, scan enable slews in the ECO
+     - +14.7 / +5.5 ps
+     - 53.5%, drop 0.213 / 0.179%, 30.24 mW
+   * - t29a
+     - top 760.32 x 186.84 um, landing lattice 2.586 um
+     - -13.2 / +4.2 ps
+     - 15 setup endpoints short at SS
+   * - t29b
+     - setup and hold in the routed ECO, slow corner
+     - +18.6 / +0.9 ps
+     - flat timing and the floorplan targets pass
+   * - t29c
+     - the ECO at both corners, 5 ps of hold
+     - +25.6 / +9.7 ps
+     - 207 hold buffers and 496 resized cells in the ECO
+   * - t29d
+     - test pins and clk moved east
+     - +12.3 / +7.4 ps
+     - 1,386 hold buffers in the ECO
+
+The trials' slack and electrical figures are from ``signoff run --only``;
+p25a and p25b ran power and ir as well. The placed partition check then
+found the test pins 17 um from the east corner and clk 7 um from the middle
+of the spine edge, so those 21 pins moved east by 9.936 and 4.992 um (commit
+837ba79). Trial t29d on that commit: setup +12.3 ps, hold +7.4 ps, with
+1,386 hold buffers from the ECO at FF.
+
+Queue trials
+------------
+
+The records run gained eight-record trials from banks 0 to 3, 4 to 7, 1 to
+4, 2 to 5 and 3 to 6 at each queue position, so that the eviction and the
+cutoff of every bank take each rank they can. A copy of the RTL with bit 2
+stuck in the rank comparison of entry 1 against candidate 7 fails the run in
+the new trials, with 8 errors, and passes without them. With the stuck bit
+placed at each of the 128 (entry, candidate) pairs by a run-time option in a
+scratch copy, every pair failed the records run, the odd-bank candidates
+only in the new trials. The run grew from 26,827 to 34,173 cycles.
+
