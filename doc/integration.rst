@@ -220,12 +220,12 @@ model's Liberty power (an estimate, since the model has a typical view only).
      - Die
      - Source
    * - full load, every stream at a full beat each cycle
-     - 29.98 mW (SRAMs 14.98)
-     - 253.13 mW (the top's own 13.29)
-     - sign-off ``power`` over the full-load window, runs p22 and t26
+     - 30.19 mW (SRAMs 14.99)
+     - 255.62 mW (the top's own 14.07)
+     - sign-off ``power`` over the full-load window, runs p26 and t30
    * - scan shift at 200 MHz, SRAM clocks off
-     - 9.14 mW
-     - about 79 mW
+     - 9.57 mW
+     - about 83 mW
      - ``make shift-power`` on the routed partition; the top's registers at
        the partition's power a register
    * - BIST, March C- on every SRAM

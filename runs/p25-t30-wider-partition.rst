@@ -98,3 +98,101 @@ placed at each of the 128 (entry, candidate) pairs by a run-time option in a
 scratch copy, every pair failed the records run, the odd-bank candidates
 only in the new trials. The run grew from 26,827 to 34,173 cycles.
 
+Closing run (p26 and t30)
+-------------------------
+
+``make signoff`` ran on commit 837ba79 in a clean clone with an empty build
+folder, beside CI on the same commit, and ended after 130 minutes. The
+partition signed off. The top's IR analysis stopped on the sign-off's copy
+of the feed points, which was still that of the 720.576 um die
+("power.sources: ['M9', 46.226, 8.42] lies on no wire of VDD"), and
+check-top-sources failed for the same reason. Commit acd2110 copies the
+feed points again and changes no layout input, and the top's sign-off,
+hand-off views and the project's checks ran again on it in the same build::
+
+    SIGNOFF PASS fce_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tatting_fce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Lines of the partition's report::
+
+    setup/func/SS | 0.009404 ns, u_prefix.cut_threshold[49] to u_issue.delta[73]
+    hold/func/FF | 0.007957 ns, desc_data[66] to u_ingress.skid_data[66]
+    clocks slew/func/TT | 29.26 ps (at most 60); skew 37.7 ps
+    ir drop/VDD | 0.19457 % (at most 0.6), 1.36 mV at _53161_ (144.963, 82.35)
+    ir drop/VSS | 0.22714 % (at most 0.6), 1.59 mV at clkbuf_2_1__f_clk (102.492, 51.84)
+    goals power_mw | 30.194 (at most 34.54); die_area_um2 15321 (at most 15600)
+    mutants all | 100 %, 30 of 30 caught (1 others proved equivalent)
+    mutants control | 95 %, 19 of 20 caught; survivor g_bank[2].u_ram.bypass_load inverted
+
+Lines of the top's report::
+
+    setup/func/SS | 0.012333 ns, scan_in[33] to u_column2.stat_count[4][30] (SI)
+    hold/func/FF | 0.007397 ns, desc6_valid[2] to u_partition6/desc_valid[2]
+    clock slew 42.1 ps, skew 225.8 ps, port skew 216.8 ps
+    ir drop/VDD | 0.37886 % (at most 1.8); VSS 0.32686 %
+    goals power_mw | 255.62 (at most 283.37); die_area_um2 142058 (at most 144600)
+    mutants all | 100 %, 30 of 30; control 100 %, 20 of 20
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p24 and t28
+     - p26 and t30
+   * - partition utilization outside the SRAMs
+     - 57.7%
+     - 53.5%
+   * - partition drop VDD / VSS
+     - 0.593 / 0.541 %
+     - 0.195 / 0.227 %
+   * - partition drop at 1.25 x peak VDD / VSS
+     - 0.861 / 0.786 %
+     - 0.284 / 0.331 %
+   * - top drop at 1.25 x peak VDD / VSS
+     - 0.606 / 0.574 %
+     - 0.548 / 0.473 %
+   * - partition power at full load
+     - 30.83 mW
+     - 30.19 mW
+   * - die power at full load
+     - 259.99 mW
+     - 255.62 mW
+   * - partition placed cells
+     - 45,259
+     - 44,773
+   * - top placed cells
+     - 31,734
+     - 32,581
+   * - partition setup / hold
+     - +13.1 / +10.0 ps
+     - +9.4 / +8.0 ps
+   * - top setup / hold
+     - +30.6 / +6.8 ps
+     - +12.3 / +7.4 ps
+
+The project's targets all passed, the drop at 1.25 x peak among them::
+
+    judged on the cells over the core outside the SRAMs: 53.5% against 54% (within 1 point)
+    VDD: partition 0.284% + top 0.548% = 0.831% against 3.0%
+    VSS: partition 0.331% + top 0.473% = 0.804% against 3.0%
+    targets PASS
+
+Scan shift, the four-state run, BIST through the TAP and the gate-enable
+checks passed. Flat timing failed at the slow corner in func and bist mode::
+
+    setup, top ports into partitions, 5 worst endpoints
+    -18.7  desc4_valid[0] (top) -> u_partition4/u_ingress.in_flight[3]
+    -18.7  desc0_valid[0] (top) -> u_partition0/u_ingress.in_flight[3]
+    FIGURE flat_boundary_latency_difference_ps func slow 112.5
+
+Trial t29b had read +25.8 ps there with a latency difference of 75.0 ps,
+before clk moved 4.992 um east and on a partition built with other thread
+counts; flat timing was not run on t29d. The sign-offs time these paths
+through the partition's timing model, which the top's 60 ps layout margin
+on the ports was set to cover. The miss was not mended: a margin inside the
+partition, or a closer clock entry, needs both levels laid out and signed
+off again.
+
+CI on acd2110, in a clean clone with an empty home folder beside the top's
+sign-off: 9 passed, 0 failed in 1,062 s (on 837ba79: the same in 1,211 s).
+The pictures in ``doc/images`` of the routed levels come from this build.

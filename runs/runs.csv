@@ -75,3 +75,5 @@ t29a-top-wider-die,final,-13.2,-42.9,4.2,0,,142058,"die 760.32 x 186.84 um, M7 l
 t29b-top-routed-setup-eco,final,18.6,0.0,0.9,0,,142058,"routed ECO repairs setup and hold at the slow corner only; 21 cells resized; slack and electrical PASS with hold +0.9 ps at FF; flat timing and floorplan targets PASS"
 t29c-top-fast-corner-eco,final,25.6,0.0,9.7,0,,142058,"routed ECO at both corners with 5 ps of hold; 207 hold buffers and 496 cells resized; slack and electrical PASS"
 t29d-top-moved-test-pins,final,12.3,0.0,7.4,0,,142058,"partition test pins at the east corner and clk near the middle again (837ba79); 37 hold misses at FF in the routed ECO, 1,386 hold buffers; slack and electrical PASS"
+p26-partition-closing,final,9.4,0.0,8.0,0,0,15321,"make signoff on 837ba79: SIGNOFF PASS, 28 passed; 30.19 mW (goal 34.54); 44,773 placed cells; utilization 53.5%; drop 0.195% VDD and 0.227% VSS, 0.284% and 0.331% at 1.25 x peak; mutants 30 of 30 and 19 of 20"
+t30-top-closing,final,12.3,0.0,7.4,0,0,142058,"top sign-off on acd2110 after make signoff on 837ba79 (ir error on the old feed points): SIGNOFF PASS, 29 passed; 255.62 mW (goal 283.37); 32,581 placed cells; flat timing -18.7 ps at SS on descriptor valid ports; CI 9 passed, 0 failed in 1,062 s"

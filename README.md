@@ -8,32 +8,37 @@ eight copies of one hardened partition, `fce_partition`, each with eight
 128 x 64 SRAMs, under the top `tatting_fce`, which holds the AXI4-Lite port,
 the timestamp and statistics, the record export and the test controller.
 
-![The routed top of the closing run t28: eight partitions in two rows around the spine](doc/images/tatting_fce_routed.png)
+![The routed top of the closing run t30: eight partitions in two rows around the spine](doc/images/tatting_fce_routed.png)
 
 **The sources are release 2.0 with five RTL mends**, each with a test in the
 testbench that fails on release 2.0's RTL and passes on the mended one
 (Tatting-FCE Specification, Revision history):
 
 - the record queue takes every record of a cycle that fits, counting the
-  entry that the head's transfer frees in that cycle (it took at most four);
+  entry that the head's transfer frees in that cycle;
 - the AXI ready outputs stay low while the reset flag is set, so an access
   offered just before `rst_n` is taken after the flag and answered OKAY;
-- `descP_ready` falls on the edge that samples `rst_n` low (it stayed high
-  for three more edges);
+- `descP_ready` falls on the edge that samples `rst_n` low;
 - the record merge keeps the chain's weight when a local partition is idle;
 - the TAP updates the instruction, bist_run and test_mode on the falling
   tck edge, as IEEE 1149.1 requires.
 
 Ports, registers and revision values (`ID` 0x7FCE0003, IDCODE 0x3FCE0A01)
-are those of release 2.0. Both levels were laid out anew with release 2.0's
-flow and signed off in one `make signoff` from a clean clone on commit
-2a97a53 (runs p24 and t28, `runs/p23-t28-rtl-mends.rst`): SIGNOFF PASS at
-both levels, and every project check but two: the partition's utilization (57.7% of the core outside the SRAMs, against 54% within one point) and the drop at 1.25 x peak (partition 0.861% VDD and 0.786% VSS, against its share of 0.75%), so `make signoff` ended with exit status 2 after 175 minutes. Two mutants of the new queue survived that
-run's draw, so the testbench gained two queue trials (commit 28babf6, which
-changes no layout input), and the function checks of both levels ran again
-on it: bench, coverage and mutants of both levels passed (partition 29 of 30 and 19 of 20, top 30 of 30 and 20 of 20), with one queue mutant still surviving (see Open items). The documents were corrected at the same time
-(scan-mode exit, the ports in the first edges of `rst_n`, and rules that were
-unstated).
+are those of release 2.0. The record queue's eight write ports need more
+room than release 1.1's outline gave, so the partition is 181.872 x 84.24 um,
+derived at 54% from the routed cells of run p24, and the top 760.32 x 186.84
+um. The partition's M5 straps stand 2.7 um apart and the top's M7 landing
+lattice is 2.586 um (Tatting-FCE Specification, Floorplan and Power, Grid).
+Both levels were laid out anew for it (runs p26 and t30,
+`runs/p25-t30-wider-partition.rst`): `make signoff` from a clean clone on
+commit 837ba79 signed off the partition and built both layouts, and the
+top's sign-off and the project's checks ran again on acd2110, which
+corrects only the sign-off's copy of the top's feed points. Both levels
+sign off (SIGNOFF PASS), the partition's utilization is 53.5% and its drop
+at 1.25 x peak 0.284% VDD and 0.331% VSS, but the project's flat timing
+check fails by 18.7 ps at SS on the descriptor valid ports, so the checks,
+and with them `make signoff`, end in failure (see Open items). The records
+run also gained queue trials that put every candidate at every rank.
 
 **The releases are 1.0, 1.1 and 2.0**, at their own commits:
 
@@ -53,42 +58,44 @@ registers do not tell their netlist from release 2.0's.
 
 ## Targets and results
 
-Figures come from the closing run of the mended sources (p24 and t28, `make
-signoff` on 2a97a53) unless another run is named. Power is the sign-off's,
-at TT over the workload's full-load phase (3,101.5 to 8,765.5 ns, Tatting-FCE
-Specification, Power, Power window), against release 1.1's layouts measured
-over the same window (runs p17w and t21w). Run records are in `runs/`, the
-run table in `runs/runs.csv`, and the sign-off figures of the closing run in
-`runs/signoff.csv`.
+Figures come from the closing run (p26 and t30) unless another run is
+named: `make signoff` from a clean clone on commit 837ba79, which signed off
+the partition and built both layouts, then the top's sign-off and the
+project's checks again on acd2110, whose only change is the sign-off's copy
+of the top's feed points (`runs/p25-t30-wider-partition.rst`). Power is the
+sign-off's, at TT over the workload's full-load phase (3,101.5 to 8,765.5
+ns, Tatting-FCE Specification, Power, Power window), against release 1.1's
+layouts measured over the same window (runs p17w and t21w). Run records are
+in `runs/`, the run table in `runs/runs.csv`, and the sign-off figures of
+the closing run in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Status | Source |
 |---|---|---|---|---|
-| Partition power at full load | at most half of 1.1's 69.08 mW (34.54 mW) | 30.83 mW (44.6%): SRAMs 14.99, flip-flops 7.60, clock tree 4.02 | met | run p24, sign-off `goals` |
-| Die power at full load | at most half of 1.1's 566.73 mW (283.37 mW) | 259.99 mW (45.9%): the top's own 13.35 mW and eight partitions at 30.83 mW | met | run t28, sign-off `goals` |
+| Partition power at full load | at most half of 1.1's 69.08 mW (34.54 mW) | 30.19 mW (43.7%): SRAMs 14.99, flip-flops 7.59, clock tree 3.47 | met | run p26, sign-off `goals` |
+| Die power at full load | at most half of 1.1's 566.73 mW (283.37 mW) | 255.62 mW (45.1%): the top's own 14.07 mW and eight partitions at 30.19 mW | met | run t30, sign-off `goals` |
 | Throughput per stream | at least 2.25 descriptors a cycle | 2.407 (slowest stream) | met | bench `+test=workload`, sign-off `goals` |
 | Latency, beats held by no replay | at most 10 cycles | 9 | met | bench `+test=workload` |
-| Partition, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +13.1 ps, hold +10.0 ps, clock slew 36.8 ps, skew 25.8 ps | met | run p24 |
-| Top, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +30.6 ps, hold +6.8 ps, clock slew 32.2 ps, skew 241.1 ps, port skew 220.4 ps (at most 250) | met | run t28 |
-| Partition static IR drop | at most 0.6% | 0.593% VDD (at the read clock gate of bank 1), 0.541% VSS | met, with 0.007 points to spare | run p24 |
-| Top static IR drop | at most 1.8% | 0.420% VDD, 0.398% VSS with the partitions at 30.83 mW each | met | run t28 |
-| Static IR drop at 1.25 x peak | 3% a rail summed, 0.75% and 2.25% a level, SRAMs at no less than 2.5 mW | partition 0.861% and 0.786%, top 0.606% and 0.574%, sum 1.468% VDD and 1.360% VSS | not met in the partition | `make target-ir-drop`, runs p24 and t28 |
-| Partition utilization | 54%, on the routed partition, within one point | 57.7% of the core outside the SRAMs | not met | `make targets`, run p24 |
-| Flat timing, scan shift, four-state run, BIST through the TAP, other targets | pass | every one passed on runs p24 and t28 | met | `make checks` |
-| Outline | partition at most 14,700 um2, top at most 136,600 um2 | 171.936 x 84.24 um (14,484 um2), 720.576 x 186.84 um (134,632 um2), as in 1.1 | met | sign-off `goals` |
+| Partition, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +9.4 ps, hold +8.0 ps, clock slew 29.3 ps, skew 37.7 ps | met | run p26 |
+| Top, whole sign-off, 4 modes, SS/TT/FF | SIGNOFF PASS | PASS; setup +12.3 ps, hold +7.4 ps, clock slew 42.1 ps, skew 225.8 ps, port skew 216.8 ps (at most 250) | met | run t30 |
+| Partition static IR drop | at most 0.6% | 0.195% VDD, 0.227% VSS (at a clock buffer) | met | run p26 |
+| Top static IR drop | at most 1.8% | 0.379% VDD, 0.327% VSS with the partitions at 30.19 mW each | met | run t30 |
+| Static IR drop at 1.25 x peak | 3% a rail summed, 0.75% and 2.25% a level, SRAMs at no less than 2.5 mW | partition 0.284% and 0.331%, top 0.548% and 0.473%, sum 0.831% VDD and 0.804% VSS | met | `make target-ir-drop`, runs p26 and t30 |
+| Partition utilization | 54%, on the routed partition, within one point | 53.5% of the core outside the SRAMs | met | `make targets`, run p26 |
+| Flat timing, scan shift, four-state run, BIST through the TAP, other targets | pass | flat timing fails at SS by 18.7 ps on the descriptor valid ports (func and bist); scan shift, the four-state run, BIST through the TAP and every target passed | not met | `make checks` |
+| Outline | partition at most 15,600 um2, top at most 144,600 um2 | 181.872 x 84.24 um (15,321 um2), 760.32 x 186.84 um (142,058 um2) | met | sign-off `goals` |
 | Port budgets | 425 / 380 / 470 / 940 ps, TAP 8 ns, scan 2 ns | set in every mode | met | sign-off `sdc` check |
-| Mutants | 1.0's bar: every mutant caught or proved equivalent | partition 29 of 30 and 19 of 20 (96.7% and 95%, rerun on 28babf6; 28 of 30 in run p24), top 30 of 30 and 20 of 20 (run t28 and the rerun); survivors under Status | not met | sign-off `mutants` |
-| Coverage | 90% of lines and branches | partition 99.3% and 99.1%, top 99.5% and 99.4% (lines and branches, run p24/t28) | met | sign-off `coverage` |
-| DRC windows checked | at least half of each die | partition 36 of 162 and top 278 of 1,387 in the sign-off's one draw, all passing; no further draws on these layouts | not met | sign-off `drc` |
-| Partition size | 38,900 placed cells (corrected plan; 28,000 first estimate) | 45,259 placed cells in the sign-off count | see note | run p24 |
-| Top size | 29,700 cells of its own after routing (corrected plan; 17,000 first estimate) | 31,734 placed cells in the sign-off count | see note | run t28 |
+| Mutants | 1.0's bar: every mutant caught or proved equivalent | partition 30 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 20 of 20 (one more proved equivalent); the survivor under Status | not met | sign-off `mutants` |
+| Coverage | 90% of lines and branches | partition 99.3% and 99.1%, top 99.5% and 99.4% (lines and branches) | met | sign-off `coverage` |
+| DRC windows checked | at least half of each die | partition 36 of 171 and top 293 of 1,463 in the sign-off's one draw, all passing; no further draws on these layouts | not met | sign-off `drc` |
+| Partition size | 38,900 placed cells (corrected plan; 28,000 first estimate) | 44,773 placed cells in the sign-off count | see note | run p26 |
+| Top size | 29,700 cells of its own after routing (corrected plan; 17,000 first estimate) | 32,581 placed cells in the sign-off count | see note | run t30 |
 
 The specification corrects the planned sizes to the counts of runs p06 and
 t08 (Tatting-FCE Specification, Overview), with the reason: 64 SRAMs and the
 BIST of 64 macros fix eight banks. The sign-off's placed-cell count includes
 the clock tree and repair buffers, which the corrected plan's 38,900 after
-placement does not. The queue's eight write ports add about 3,300 placed
-cells to the partition against release 2.0 (41,996). Nothing was padded or
-cut.
+placement does not. The partition has 2,777 placed cells more than release
+2.0's 41,996, for the queue's eight write ports. Nothing was padded or cut.
 
 ## Status
 
@@ -101,38 +108,47 @@ Closed:
   flag has a second axi_clk cycle in the constraints, backed by a port check
   of the testbench on every ready change in every run, which the planted
   fault `axi-ready-behind-flag` fails (`make plant-faults`).
-- Both levels laid out anew and signed off in one `make signoff` from a clean
-  clone (runs p24 and t28 on 2a97a53): SIGNOFF PASS at both levels, with the
-  power goals of release 2.0 still met.
+- The partition's utilization and its drop at 1.25 x peak, both met again
+  with the mended function: the partition's outline is derived from the
+  routed cells of the eight-port queue, its M5 straps stand 2.7 um apart,
+  and the top's landing lattice follows the new spacing of the partitions.
+- The record queue's rank comparisons: the `records` run takes eight records
+  from banks 0 to 3, 4 to 7, 1 to 4, 2 to 5 and 3 to 6 at each queue
+  position, and catches a stuck rank bit at each of the 128 entry and
+  candidate pairs in a scratch copy of the RTL. The sign-off's draw catches
+  the `column_rank` mutant that survived run p24.
+- Both levels laid out anew and signed off in runs p26 and t30: SIGNOFF PASS
+  at both levels, with the power goals of release 2.0 still met and every
+  target of the project met.
 - The documents: scan-mode exit resets both domains, the ports in the first
   edges of `rst_n`, the stage holds, the reset stretch, the timestamp start,
   the epoch after a reset and at a period end, address bits 1:0, the
   timestamp's lag by column, `PART_STATUS` bit 1, the records held behind a
-  stopped export, writes cut by `s_axi_aresetn`, and the test control
-  delays of the mended TAP.
-- Release 2.0's closed items stand for the mended design where run p24/t28
-  repeated them: clock gates, power window, outline and pins of release 1.1,
-  gate-aware chains, the routed ECOs.
+  stopped export, writes cut by `s_axi_aresetn`, the test control delays of
+  the mended TAP, and the outline and grid of the wider partition.
+- Release 2.0's closed items stand for the mended design where runs p26 and
+  t30 repeated them: clock gates, power window, the pins of release 1.1 but
+  the test pins and clk, gate-aware chains, the routed ECOs.
 
 Open items and known limits:
 
-- Mutants of the partition that survive: the scan bypass register's load
+- Flat timing of the closing layouts fails at SS: desc0_valid[0] and
+  desc4_valid[0] to `u_ingress.in_flight[3]` of their partitions miss by
+  18.7 ps, and three more descriptor valid ports by 15.3 to 18.7 ps, in func
+  and bist mode (`make flat-timing` on runs p26 and t30). Both sign-offs
+  pass, since they time the top through the partition's timing model. The
+  flat check's clock latency difference at the boundary rose from 75.0 ps
+  in trial t29b to 112.5 ps after clk moved, and the top's layout margin of
+  60 ps on these ports (review item D6) no longer covers the model's gap.
+  The partition's own repair keeps no margin on these ports. Not mended: a
+  remedy, such as a layout margin on `desc_valid` inside the partition,
+  needs both levels laid out and signed off again.
+- The partition mutant that survives: the scan bypass register's load
   enable inverted (`g_bank[2].u_ram.bypass_load`), which shows only in the
-  read data of scan mode, which the testbench does not check against a model,
-  and, in run p24's draw, a bit of one rank comparison of the record queue's
-  column select stuck at 0 (`column_rank[23]`, bit 2). The second survived
-  the queue trials at every queue position added in 28babf6 as well (rerun of
-  the partition's function checks on that commit: 29 of 30 and 19 of 20).
-  Trials in the odd banks were tried and did not catch a copy of the RTL with
-  that bit stuck in the comparison of entry 1 against candidate 7, so they
-  were not kept; the comparison that the mutant hits is not yet identified.
-- The partition misses two of the project's targets on run p24: the drop at
-  1.25 x peak (0.861% VDD, 0.786% VSS against its share of 0.75%; the sum
-  with the top, 1.468%, is within 3%) and utilization (57.7% against 54%).
-  The queue's eight write ports added 405 um2 of cells, and the sign-off's
-  drop rose from 0.373% to 0.593% at a read clock gate. Neither was worked
-  on; the outline is frozen, so the remedy is in the grid or the queue's
-  area.
+  read data of scan mode, which the testbench does not check against a model.
+- The new queue trials make class-0 records only, so an eviction takes only
+  even ranks and a cutoff only odd ones; only bit 2 of the rank comparison
+  was tried stuck in the scratch copy.
 - The TAP's instruction update on the falling edge in Update-IR has no test
   that fails on release 2.0's RTL: no port shows the instruction between
   that falling edge and the next rising edge, so the old RTL catches up
@@ -146,19 +162,21 @@ Open items and known limits:
   IDCODE do not tell it from release 2.0's. A new revision value was not
   made, since the mends were to change nothing else.
 - DRC has been checked on the sign-off's one draw of windows on these
-  layouts (partition 36 of 162, top 278 of 1,387), all passing. The goal of
-  half of each die is not met at either level.
+  layouts (partition 36 of 171, top 293 of 1,463), all passing. The goal of half
+  of each die is not met at either level.
 - The layout keeps its 60 ps margin on the descriptor valid ports' input
   delay (review item D6): the partition's timing model carries no derate on
   its setup arcs (25 ps), and flat timing counts the input budget from the
   mean of all registers while the model's reading counts it from the top's
   own (44 ps). A model written with the derates showed hold misses of up to
   5.1 ps at FF on release 1.1's layouts and was not adopted.
-- The top's hold margin is small (+6.8 ps in run t28, a scan input of
-  `u_column0.bist_fail_repeat`), and the repair on global routes still
-  places thousands of hold buffers at the top (4,367 in trial t27) that the
-  routed layout may not need (review item D7). Neither was worked on.
-- The testbench runs about 60 s in the simulator (aging alone 34 to 43 s),
+- The top's hold margin is small (+7.4 ps in run t30, desc6_valid[2] into partition 6 at FF), and the repair on global
+  routes still places thousands of hold buffers at the top that the routed
+  layout may not need (review item D7); the routed ECO now adds more at the
+  fast corner (1,386 in trial t29d). The buffers were not reduced.
+- The partition's sign-off hold margin fell from +10.0 ps (run p24) to
+  +8.0 ps, on a descriptor input at FF.
+- The testbench runs 43 to 60 s in the simulator (aging alone 34 to 44 s),
   against a guide of 40 s, which lengthens the sign-off's gate-level, mutant
   and coverage steps and CI.
 - The SRAM model of the kit has a typical timing view only and an empty
@@ -211,12 +229,11 @@ level, mutants of the partition, coverage of the top), the partition's flow
 through global placement with its floorplan and scan target check, the
 equivalence check of that netlist, the top's synthesis, and early sign-off of
 both levels, and ends with a count of passed and failed steps. On commit
-2a97a53, in a clean clone with an empty home folder and with the closing
-`make signoff` running beside it, it gave 9 passed, 0 failed in 1,191 s (the
-longest steps: function of the partition 1,186 s, of the top 1,054 s). Each
-sign-off step takes six cores, because the gated clocks made the testbench
-about 2.5 times slower. The testbench changes after 2a97a53 add queue trials
-to the `records` run only; CI has not run on them.
+acd2110, in a clean clone with an empty home folder and with the closing
+run's top sign-off running beside it, it gave 9 passed, 0 failed in 1,062 s
+(the longest steps: function of the partition 1,059 s, of the top 918 s). It
+gave the same on 837ba79 in 1,211 s. Each sign-off step takes six cores,
+because the gated clocks made the testbench about 2.5 times slower.
 
 Other targets:
 
@@ -232,7 +249,7 @@ Other targets:
 | `make checks`, `make targets`, `make flat-timing` | the project's own checks |
 | `make power-baseline POWER_RUNS='p22 t26'` | the power tables of the specification, from the sign-off folders under `build/signoff/` and the base |
 | `make picture`, `make picture-routed`, `make top-picture`, `make top-picture-routed` | the layout pictures in `doc/images/` |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each (the top after the partition, whose power it reads), the hand-off views and the project's checks; 175 minutes in run p24/t28 |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each (the top after the partition, whose power it reads), the hand-off views and the project's checks; 130 minutes in run p26/t30 on 837ba79 |
 | `make power-window` | the power window of the sign-off configurations, from a probed copy of the testbench |
 | `make report-gate-enables` | the clock-gating checks of every gate by mode, setup at SS and hold at FF, with the worst enable paths |
 | `make plant-faults` | the clock-gate faults and the AXI ready raised behind the reset flag, planted in scratch copies; passes when each check fails |
