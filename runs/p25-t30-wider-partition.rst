@@ -185,13 +185,18 @@ checks passed. Flat timing failed at the slow corner in func and bist mode::
     -18.7  desc0_valid[0] (top) -> u_partition0/u_ingress.in_flight[3]
     FIGURE flat_boundary_latency_difference_ps func slow 112.5
 
-Trial t29b had read +25.8 ps there with a latency difference of 75.0 ps,
-before clk moved 4.992 um east and on a partition built with other thread
-counts; flat timing was not run on t29d. The sign-offs time these paths
+Trial t29b had read +25.8 ps there with a latency difference of 75.0 ps.
+Flat timing run afterwards on trial t29d reads exactly what the closing run
+reads. Between t29b and t29d the top's routed ECO began to repair hold at
+the fast corner, where its own timing saw misses of up to 6.2 ps on the
+partitions' desc_valid inputs (u_partition4/desc_valid[2] first) that no
+sign-off showed, and clk moved 4.992 um east. In the closing top,
+desc4_valid[0] passes its port buffer and hold11751 on the way in, so the
+ECO's hold buffers are the likely cause. The sign-offs time these paths
 through the partition's timing model, which the top's 60 ps layout margin
-on the ports was set to cover. The miss was not mended: a margin inside the
-partition, or a closer clock entry, needs both levels laid out and signed
-off again.
+on the ports covers for setup only. The miss was not mended: keeping the
+ECO's hold repair off these ports, or a margin inside the partition, needs
+both levels laid out and signed off again.
 
 CI on acd2110, in a clean clone with an empty home folder beside the top's
 sign-off: 9 passed, 0 failed in 1,062 s (on 837ba79: the same in 1,211 s).

@@ -136,13 +136,16 @@ Open items and known limits:
   desc4_valid[0] to `u_ingress.in_flight[3]` of their partitions miss by
   18.7 ps, and three more descriptor valid ports by 15.3 to 18.7 ps, in func
   and bist mode (`make flat-timing` on runs p26 and t30). Both sign-offs
-  pass, since they time the top through the partition's timing model. The
-  flat check's clock latency difference at the boundary rose from 75.0 ps
-  in trial t29b to 112.5 ps after clk moved, and the top's layout margin of
-  60 ps on these ports (review item D6) no longer covers the model's gap.
-  The partition's own repair keeps no margin on these ports. Not mended: a
-  remedy, such as a layout margin on `desc_valid` inside the partition,
-  needs both levels laid out and signed off again.
+  pass, since they time the top through the partition's timing model.
+  Trial t29d reads exactly the same, and trial t29b read +25.8 ps. Between
+  them the top's routed ECO began to repair hold at the fast corner, where
+  it saw misses of up to 6.2 ps on the partitions' `desc_valid` inputs that
+  no sign-off showed, and clk moved east. The ECO's hold buffers on these
+  ports (desc4_valid[0] passes its port buffer and `hold11751`) are the
+  likely cause; the top's 60 ps layout margin on the ports (review item D6)
+  covers the model's gap for setup only. Not mended: a remedy, such as
+  keeping the ECO's hold repair off these ports or a margin inside the
+  partition, needs both levels laid out and signed off again.
 - The partition mutant that survives: the scan bypass register's load
   enable inverted (`g_bank[2].u_ram.bypass_load`), which shows only in the
   read data of scan mode, which the testbench does not check against a model.
