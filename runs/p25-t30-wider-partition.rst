@@ -192,11 +192,14 @@ the fast corner, where its own timing saw misses of up to 6.2 ps on the
 partitions' desc_valid inputs (u_partition4/desc_valid[2] first) that no
 sign-off showed, and clk moved 4.992 um east. In the closing top,
 desc4_valid[0] passes its port buffer and hold11751 on the way in, so the
-ECO's hold buffers are the likely cause. The sign-offs time these paths
-through the partition's timing model, which the top's 60 ps layout margin
-on the ports covers for setup only. The miss was not mended: keeping the
-ECO's hold repair off these ports, or a margin inside the partition, needs
-both levels laid out and signed off again.
+ECO's hold buffers (hold11751 is not in the routed database before the
+ECO) take the setup margin. The hold misses are real: trial t31a, with the
+ECO's hold repair kept off these ports and not kept, signed off hold at
+-4.8 ps at FF (desc4_valid[2] to u_partition4/desc_valid[2], 6 endpoints)
+and still read -2.8 ps in flat setup. The window on these ports is too
+narrow at the top, so the remedy is a faster desc_valid path inside the
+partition, with a setup margin on these ports in the partition's repair.
+It needs both levels laid out and signed off again and was not made.
 
 CI on acd2110, in a clean clone with an empty home folder beside the top's
 sign-off: 9 passed, 0 failed in 1,062 s (on 837ba79: the same in 1,211 s).

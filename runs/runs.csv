@@ -77,3 +77,4 @@ t29c-top-fast-corner-eco,final,25.6,0.0,9.7,0,,142058,"routed ECO at both corner
 t29d-top-moved-test-pins,final,12.3,0.0,7.4,0,,142058,"partition test pins at the east corner and clk near the middle again (837ba79); 37 hold misses at FF in the routed ECO, 1,386 hold buffers; slack and electrical PASS"
 p26-partition-closing,final,9.4,0.0,8.0,0,0,15321,"make signoff on 837ba79: SIGNOFF PASS, 28 passed; 30.19 mW (goal 34.54); 44,773 placed cells; utilization 53.5%; drop 0.195% VDD and 0.227% VSS, 0.284% and 0.331% at 1.25 x peak; mutants 30 of 30 and 19 of 20"
 t30-top-closing,final,12.3,0.0,7.4,0,0,142058,"top sign-off on acd2110 after make signoff on 837ba79 (ir error on the old feed points): SIGNOFF PASS, 29 passed; 255.62 mW (goal 283.37); 32,581 placed cells; flat timing -18.7 ps at SS on descriptor valid ports; CI 9 passed, 0 failed in 1,062 s"
+t31a-top-eco-hold-off-desc-valid,final,12.4,0.0,-4.8,0,,142058,"trial on 06c0576 with the routed ECO's hold repair kept off desc*_valid, not kept: hold -4.8 ps at FF on desc4_valid[2] into partition 4 (6 endpoints); flat setup at SS -2.8 ps against -18.7 ps with the repair"

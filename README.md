@@ -141,11 +141,14 @@ Open items and known limits:
   them the top's routed ECO began to repair hold at the fast corner, where
   it saw misses of up to 6.2 ps on the partitions' `desc_valid` inputs that
   no sign-off showed, and clk moved east. The ECO's hold buffers on these
-  ports (desc4_valid[0] passes its port buffer and `hold11751`) are the
-  likely cause; the top's 60 ps layout margin on the ports (review item D6)
-  covers the model's gap for setup only. Not mended: a remedy, such as
-  keeping the ECO's hold repair off these ports or a margin inside the
-  partition, needs both levels laid out and signed off again.
+  ports (desc4_valid[0] passes its port buffer and `hold11751`, which the
+  ECO added) take the setup margin. The hold misses are real: a trial with
+  the ECO's hold repair kept off these ports (t31a, not kept) signed off
+  hold at -4.8 ps at FF on desc4_valid[2] and still read -2.8 ps in flat
+  setup. The window on these ports is therefore too narrow at the top, and
+  the remedy is a faster `desc_valid` path inside the partition, with a
+  setup margin on these ports in its repair, which needs both levels laid
+  out and signed off again. Not mended.
 - The partition mutant that survives: the scan bypass register's load
   enable inverted (`g_bank[2].u_ram.bypass_load`), which shows only in the
   read data of scan mode, which the testbench does not check against a model.
