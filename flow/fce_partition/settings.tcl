@@ -98,3 +98,29 @@ set spef_corners {slow typical fast}
 # ECO on the routed partition
 set eco_setup_margin 0
 set eco_hold_margin 0
+
+# layout margins on the descriptor valid ports
+# Flat timing takes the ports' budgets from the mean clock arrival of all the
+# registers, partitions and top together; the top's sign-off takes them from
+# the top's own registers through this partition's timing model. In runs p26
+# and t30 the flat reference register was clocked 88.3 ps after
+# u_ingress.in_flight[3] at SS, where the partition's own reference is 39.7
+# ps after it, and the top's routed ECO put a hold buffer on desc*_valid
+# ports (-4.8 ps at FF in trial t31a without them). Flat setup at SS then
+# missed by 18.7 ps from desc_valid into in_flight[3], whose path had 20.2 ps
+# in the partition alone. The layout stages therefore take desc_valid 40 ps
+# later for setup, so that the in_flight path is built faster, and 20 ps
+# earlier for hold, so that the short paths to skid_mask, hold_mask and
+# desc_count take their hold buffers inside the partition rather than on the
+# top's port wire. Sign-off and the timing views read the constraints as
+# they are.
+set descriptor_setup_margin 40
+set descriptor_hold_margin 20
+rename read_constraints read_constraints_as_given
+proc read_constraints {} {
+  read_constraints_as_given
+  set valid_ports [get_ports desc_valid*]
+  set reference [at_mean_arrival clk]
+  set_input_delay {*}$reference -max [expr {$::descriptor_in + $::descriptor_setup_margin}] $valid_ports
+  set_input_delay {*}$reference -min [expr {$::early_delay - $::descriptor_hold_margin}] $valid_ports
+}
