@@ -24,15 +24,22 @@ clock_tree_synthesis \
 # at SS, the middle columns most. Every record, statistics and decision bit that
 # they send then needed hold buffers. A tap whose partitions lead the top's
 # registers' mean at SS by less than partition_lead gets one buffer ahead of
-# them, of the size that brings the lead closest to it.
+# them, of the size that brings the lead closest to it among those that keep
+# a lead of partition_lead_fast at FF (or, if none does, of the size that
+# comes nearest to that at FF).
 source flow/$design/clock_arrival.tcl
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set slow_view [lsearch -inline $::env(LIB_FILES) *${partition_master}_slow.lib]
 set top_mean [mean [register_arrivals clk slow]]
-proc partition_lead {pair} {
+set fast_view [lsearch -inline $::env(FAST_LIB_FILES) *${partition_master}_fast.lib]
+set top_mean_fast [mean [register_arrivals clk fast]]
+proc partition_lead {pair {corner slow}} {
   estimate_parasitics -placement
+  if {$corner eq "fast"} {
+    return [expr {[mean [lmap inst $pair {partition_arrival $inst fast $::fast_view}]] - $::top_mean_fast}]
+  }
   return [expr {[mean [lmap inst $pair {partition_arrival $inst slow $::slow_view}]] - $::top_mean}]
 }
 for {set column 0} {$column < 4} {incr column} {
@@ -53,19 +60,24 @@ for {set column 0} {$column < 4} {incr column} {
       }
     }
     set best_error inf
+    set best_fast -inf
     foreach master $partition_tap_buffers {
       $buffer swapMaster [[ord::get_db] findMaster $master]
       set error [expr {abs([partition_lead $pair] - $partition_lead)}]
-      if {$error < $best_error} {
+      set fast [partition_lead $pair fast]
+      set enough [expr {$fast >= $partition_lead_fast}]
+      if {($enough && ($best_fast < $partition_lead_fast || $error < $best_error))
+          || (!$enough && $best_fast < $partition_lead_fast && $fast > $best_fast)} {
         set best_error $error
+        set best_fast $fast
         set cell $master
       }
     }
     $buffer swapMaster [[ord::get_db] findMaster $cell]
     set_dont_touch [$buffer getName]
   }
-  puts [format "partitions %d and %d: lead %.1f ps, tap buffer %s, lead now %.1f ps" \
-    $column [expr {$column + 4}] $lead $cell [partition_lead $pair]]
+  puts [format "partitions %d and %d: lead %.1f ps, tap buffer %s, lead now %.1f ps at SS, %.1f ps at FF" \
+    $column [expr {$column + 4}] $lead $cell [partition_lead $pair] [partition_lead $pair fast]]
 }
 
 # axi_clk divider
