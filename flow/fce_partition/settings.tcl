@@ -124,3 +124,21 @@ proc read_constraints {} {
   set_input_delay {*}$reference -max [expr {$::descriptor_in + $::descriptor_setup_margin}] $valid_ports
   set_input_delay {*}$reference -min [expr {$::early_delay - $::descriptor_hold_margin}] $valid_ports
 }
+
+# layout margin on the outputs into the column registers
+# The top's routed clock reaches the partitions 11 to 18 ps after its own
+# registers' mean at FF. On trial t33's tree the records that the partitions
+# send to the columns' skid and head registers then had under 5 ps of hold
+# at 300 column endpoints on global routes, none on run t30's tree, and the
+# top's repair placed over 6,000 hold buffers in the spine, which no longer
+# routed clean. The layout stages therefore take these outputs' minimum
+# output delay 20 ps earlier, so that their hold buffers stand inside the
+# partition, where the records start; sign-off and the timing views read the
+# constraints as they are.
+set spine_hold_margin 20
+rename read_constraints read_constraints_with_descriptor_margins
+proc read_constraints {} {
+  read_constraints_with_descriptor_margins
+  set spine_outputs [get_ports {rec_valid rec_data* rec_drop* cfg_rvalid cfg_rdata* cfg_rtag* stat_* bist_done bist_fail*}]
+  set_output_delay {*}[at_mean_arrival clk] -min [expr {$::early_delay - $::spine_hold_margin}] $spine_outputs
+}
