@@ -100,12 +100,12 @@ set partition_tap_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
 # Run t30's taps left the partitions 29.7 to 34.6 ps after the top's mean at
 # SS, and the repair on global routes placed 2,875 hold buffers. Trials with
 # the partition's desc_valid margins (p27) came out at 14.8 to 23.6 ps with a
-# target of 18 ps and at 23.6 to 31.0 ps with 30 ps, but the weak tap buffers
+# target of 18 ps and at 23.6 to 30.9 ps with 30 ps, but the weak tap buffers
 # that the second chose (BUFx2 for partitions 1, 2, 5 and 6) left those
 # partitions only 6.4 to 8.9 ps after the top's mean at FF, against 15.2 to
 # 24.2 ps on run t30's tree. Their record outputs then took over 6,000 hold
 # buffers into the columns in the spine (472 column register endpoints under
-# 5 ps of hold on global routes, against none on run t30's tree), and the
+# 5 ps of hold on global routes, against 3 on run t30's tree), and the
 # spine at x 480 um kept up to 64 routing violations. A tap is therefore
 # chosen for a lead of 30 ps at SS among those that keep 15 ps at FF.
 set partition_lead 30
