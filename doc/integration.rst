@@ -220,11 +220,11 @@ model's Liberty power (an estimate, since the model has a typical view only).
      - Die
      - Source
    * - full load, every stream at a full beat each cycle
-     - 30.19 mW (SRAMs 14.99)
-     - 255.62 mW (the top's own 14.07)
-     - sign-off ``power`` over the full-load window, runs p26 and t30
+     - 30.16 mW (SRAMs 14.99)
+     - 255.04 mW (the top's own 13.76)
+     - sign-off ``power`` over the full-load window, runs p28 and t34
    * - scan shift at 200 MHz, SRAM clocks off
-     - 9.57 mW
+     - 9.55 mW
      - about 83 mW
      - ``make shift-power`` on the routed partition; the top's registers at
        the partition's power a register
@@ -238,9 +238,9 @@ model's Liberty power (an estimate, since the model has a typical view only).
      - runs p17w and t21w, same window
 
 Full load is the peak. Counting each SRAM at the requirements' 2.5 mW, as
-the drop check does, a partition draws 35.0 mW and the die 293.3 mW at full
-load, 419 mA a rail at 0.7 V, and 1.25 times that is 524 mA, 18.7 mA a bump
-of the 28 a rail. The grid was signed off in release 1.1 at 781 mA a rail.
+the drop check does, a partition draws 35.2 mW and the die 295.1 mW at full
+load (runs p28 and t34), 422 mA a rail at 0.7 V, and 1.25 times that is 527
+mA, 18.8 mA a bump of the 28 a rail. The grid was signed off in release 1.1 at 781 mA a rail.
 
 Static IR drop
 --------------
@@ -283,17 +283,17 @@ sign-off analyses of the closing run gave these drops at full load.
      - Limit
      - Source
    * - partition, fed at its landing sites
-     - 0.407% VDD, 0.378% VSS
+     - 0.194% VDD, 0.189% VSS
      - 0.6%
-     - run p13
-   * - top, with the partitions at 66.84 mW each
-     - 0.431% VDD, 0.398% VSS
+     - run p28
+   * - top, with the partitions at 30.16 mW each
+     - 0.352% VDD, 0.329% VSS
      - 1.8%
-     - run t13
+     - run t34
    * - both levels at 1.25 times peak
-     - 1.048% VDD, 0.971% VSS
+     - 0.792% VDD, 0.751% VSS
      - 3%
-     - ``make target-ir-drop``, runs p13 and t13
+     - ``make target-ir-drop``, runs p28 and t34
 
 
 Clocks

@@ -1654,6 +1654,17 @@ The top's own ports not in the table above, ``rst_n`` and ``axi_phase``, take
 half the clk period, and ``trst_n`` is bounded at 10 ns as an asynchronous
 input.
 
+The layout stages take some of these ports tighter than their budgets;
+sign-off and the hand-off views read the budgets as they are. The top's layout
+takes ``desc*_valid`` 60 ps later. The partition's layout takes ``desc_valid``
+40 ps later for setup and 20 ps earlier for hold, and the spine outputs 20 ps
+earlier for hold. Flat timing counts an input budget from the register nearest
+the mean clock arrival of all registers: in runs p26 and t30 that register was
+clocked 88.3 ps after ``u_ingress.in_flight[3]`` at SS, where the partition's
+own reference is 39.7 ps after it. The hold margins keep the hold buffers of
+these ports inside the partition, off the top's port wires and out of the
+spine (runs p28 and t34).
+
 Timing exceptions
 -----------------
 
@@ -1751,7 +1762,9 @@ Revision history
      - RTL to GDS at both levels, trials p23 and t27, signed off in runs p24
        and t28; then the partition widened to 181.872 um for the queue's
        cells, with M5 straps every 2.7 um, trials p25 and t29, signed off in
-       runs p26 and t30
+       runs p26 and t30; then layout margins on the descriptor valid ports
+       and the spine outputs and the top's taps chosen at both corners,
+       trials p27 and t32 to t33, signed off in runs p28 and t34
 
 The ECO of release 1.1 added 2,049 cells and moved none. An AND2 went ahead
 of each of the 1,792 counter bits' D pins (ahead of the scan mux inside

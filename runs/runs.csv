@@ -78,3 +78,9 @@ t29d-top-moved-test-pins,final,12.3,0.0,7.4,0,,142058,"partition test pins at th
 p26-partition-closing,final,9.4,0.0,8.0,0,0,15321,"make signoff on 837ba79: SIGNOFF PASS, 28 passed; 30.19 mW (goal 34.54); 44,773 placed cells; utilization 53.5%; drop 0.195% VDD and 0.227% VSS, 0.284% and 0.331% at 1.25 x peak; mutants 30 of 30 and 19 of 20"
 t30-top-closing,final,12.3,0.0,7.4,0,0,142058,"top sign-off on acd2110 after make signoff on 837ba79 (ir error on the old feed points): SIGNOFF PASS, 29 passed; 255.62 mW (goal 283.37); 32,581 placed cells; flat timing -18.7 ps at SS on descriptor valid ports; CI 9 passed, 0 failed in 1,062 s"
 t31a-top-eco-hold-off-desc-valid,final,12.4,0.0,-4.8,0,,142058,"trial on 06c0576 with the routed ECO's hold repair kept off desc*_valid, not kept: hold -4.8 ps at FF on desc4_valid[2] into partition 4 (6 endpoints); flat setup at SS -2.8 ps against -18.7 ps with the repair"
+p27-partition-descriptor-margins,final,9.3,0.0,8.2,0,,15321,"layout takes desc_valid 40 ps later for setup and 20 ps earlier for hold; desc_valid to in_flight[3] +63.2 ps at SS in the partition alone (p26: +20.2); utilization 53.7%; slack and electrical PASS"
+t32a-top-on-p27,route,,,,0,35,142058,"partition p27, taps for 18 ps of lead at SS; 6,261 hold buffers on global routes; 35 routing violations left in the spine; the routed ECO stopped on the shorts in its extraction"
+t32b-top-lead-30,route,,,,,64,142058,"taps for 30 ps at SS; BUFx2 taps left partitions 1, 2, 5 and 6 6.4 to 8.9 ps of lead at FF; 1,283 endpoints under 5 ps of hold on global routes, 472 of them column registers; 6,221 hold buffers; stopped in detailed route"
+t33-top-taps-both-corners,route,,,,,53,142058,"taps chosen among sizes that keep 15 ps of lead at FF: 11.1 to 17.5 ps at FF; 300 column endpoints under 5 ps of hold; 6,165 hold buffers; stopped in detailed route"
+p28-partition-closing,final,7.1,0.0,8.3,0,0,15321,"make signoff on 8703ea5: SIGNOFF PASS, 28 passed; outputs into the columns with 20 ps of hold margin in the layout; 30.16 mW (goal 34.54); 44,810 placed cells; utilization 53.6%; drop 0.194% VDD and 0.189% VSS, 0.282% and 0.276% at 1.25 x peak"
+t34-top-closing,final,24.8,0.0,12.4,0,0,142058,"make signoff on 8703ea5, exit status 0 in 144 minutes: SIGNOFF PASS, 29 passed; 255.04 mW (goal 283.37); 32,161 placed cells; 3,074 hold buffers on global routes and 1,344 in the routed ECO; flat timing setup +50.3 ps at SS, hold +15.8 ps at FF; CI 9 passed, 0 failed in 998 s"
