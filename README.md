@@ -240,7 +240,8 @@ both levels, and ends with a count of passed and failed steps. On commit
 8703ea5, in a clean clone with an empty home folder and with the closing
 run's partition sign-off running beside it, it gave 9 passed, 0 failed in
 998 s (the longest steps: function of the partition 995 s, of the top
-939 s). Each sign-off step takes six cores,
+939 s). On c73159a, which adds only documents and run records to it (and a
+comment), it gave 9 passed, 0 failed in 1,138 s. Each sign-off step takes six cores,
 because the gated clocks made the testbench about 2.5 times slower.
 
 Other targets:
